@@ -1,0 +1,523 @@
+Moreton-MFU specification
+=========================
+
+Moreton-MFU is the mass-matrix factorization unit of the robot MPC chip. For
+every knot point of the control horizon it receives a robot model of up to 16
+revolute joints, forms the joint-space mass matrix by the composite-rigid-body
+method, factors it by tree-sparse LTDL, and solves for the joint
+accelerations. Models arrive from the kinematics block on a 64-bit valid/ready
+link and accelerations leave for the MPC solver on a 32-bit valid/ready link.
+All arithmetic runs on a shared array of ``LANES`` MAC lanes fed from eight
+256x32 SRAMs. The block is hardened flat as ``mfu`` in sky130hd at 80 MHz.
+
+Ports, frame formats and registers are given in the interface document. This
+document fixes the function, the arithmetic to the bit, the memories, the
+clocking and resets, test, and the floorplan.
+
+Robot model
+-----------
+
+Joints are numbered 1 to ``n`` with ``1 <= n <= 16``. Joint ``i`` has a parent
+``p(i)`` with ``0 <= p(i) < i``, where 0 is the fixed base, so the joints form
+a tree numbered from the root outward. Every joint is revolute about the z
+axis of its own frame, so its motion subspace is ``S = [0 0 1 0 0 0]`` in the
+(angular, linear) order.
+
+For each joint the model carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - meaning
+     - fraction bits
+     - range
+   * - ``E`` (3x3)
+     - rotation from the parent's frame to the joint's frame
+     - 22
+     - [-2, 2)
+   * - ``r`` (3)
+     - origin of the joint's frame in the parent's frame, in m
+     - 22
+     - [-2, 2)
+   * - ``m``
+     - link mass in kg
+     - 14
+     - [-512, 512)
+   * - ``h`` (3)
+     - first moment of mass about the joint's origin, in kg m
+     - 14
+     - [-512, 512)
+   * - ``J`` (6)
+     - rotational inertia about the joint's origin (xx, yy, zz, xy, xz, yz),
+       in kg m2
+     - 14
+     - [-512, 512)
+   * - ``tau``
+     - joint torque minus bias torque, in N m
+     - 14
+     - [-512, 512)
+
+The spatial transform of joint ``i`` is ``X = [E 0; -E rx E]`` (``rx`` the
+cross-product matrix of ``r``), and the spatial inertia is
+``I = [J hx; hx' m1]``. Every value is a 24-bit two's-complement number with
+the fraction bits above. The unit computes ``qdd = H^-1 tau`` where ``H`` is
+the joint-space mass matrix. Accelerations leave with 16 fraction bits, in
+rad/s2, range [-128, 128).
+
+Derived quantities have these formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - fraction bits
+   * - composite inertia (``mc``, ``hc``, ``Jc``), mass matrix ``H``, pivots ``D``
+     - 14
+   * - forward substitution vector ``y``
+     - 14
+   * - factor entries ``L``
+     - 18
+   * - scaled vector ``z`` and accelerations ``x``
+     - 16
+   * - rotation intermediates ``u``, ``w``, ``T``, force vectors ``n``, ``f``
+     - 14
+   * - reciprocal mantissa ``mu``
+     - 22
+
+Arithmetic
+----------
+
+Every computed value is one lane operation: a sum of terms ``+-(a * b)``
+accumulated in 40 bits and written back through a 24-bit window. Because the
+accumulator adds modulo 2\ :sup:`40` without rounding, the order of the terms
+inside one operation does not change the result. The order of operations that
+read and write the same word does, and it is fixed below wherever it matters.
+
+Truncated product
+~~~~~~~~~~~~~~~~~
+
+Each term is the 48-bit product of two 24-bit two's-complement operands,
+truncated to the 40-bit accumulator, whose least significant bit is column 8
+of the product. Following the error budget of "FPGA Multipliers" (Pasca, RAIM
+2011), section "Truncated multipliers", with ``k = 8`` the largest number of
+dropped columns ``d`` with ``sum(i * 2^(i-1), i = 1..d) < 2^(k-1)`` is
+``d = 4`` (49 against 128). The term is::
+
+    drop(a, b) = sum over i + j < 4 of a[i] * b[j] * 2^(i+j)
+    term(a, b) = floor((a * b - drop(a, b) + 152) / 256)
+
+``a[i]`` is bit ``i`` of the two's-complement operand. The constant 152 is the
+round-to-nearest bit (128) plus 24, the centre of the truncation error
+(0 to 49). The error of a term against ``a * b / 256`` is within 152/256 of an
+accumulator unit, so every term is faithfully rounded. The definition is
+symmetric in ``a`` and ``b``, so either operand may feed either multiplier
+input. A constant operand ``2^c`` with ``c >= 8`` gives an exact term.
+
+A subtracted term is ``acc - term(a, b)``. The accumulator wraps at 40 bits.
+The fraction bits of the accumulator are those of the two operands added, less
+8.
+
+Write-back
+~~~~~~~~~~
+
+An operation names a result shift ``s``. The written value is::
+
+    s = 0:        v = acc
+    1 <= s <= 16: v = floor((acc + 2^(s-1)) / 2^s)
+    saturated:    v clamped to [-2^23, 2^23 - 1]
+
+A value outside the 24-bit range is clamped and sets the saturation flag of
+the knot point. A shift outside 0 to 16, which only a reciprocal's shift can
+produce, writes the clamp value of the accumulator's sign (``2^23 - 1`` for
+``acc >= 0``) and also sets the saturation flag. A word is stored with its 24
+bits sign-extended to 32.
+
+Constants
+~~~~~~~~~
+
+Operations use the constant one in three formats: ``ONE14 = 2^14``,
+``ONE18 = 2^18`` and ``ONE22 = 2^22``, which are exact.
+
+Pivot reciprocal
+~~~~~~~~~~~~~~~~
+
+For a pivot ``D > 0`` (integer value, 14 fraction bits) let ``p`` be the
+position of its leading one (0 to 22). The reciprocal is the pair::
+
+    mu = floor(2^(22 + p) / D)      (2^21 < mu <= 2^22, 22 fraction bits)
+    p
+
+so that ``1 / D = mu * 2^(14 - p)`` in real terms. It is stored in one word as
+``mu`` in bits 23:0 and ``p`` in bits 28:24. ``mfu_pivot_reciprocal`` takes a
+seed from a table and refines it by Newton-Raphson on its own multiplier, then
+corrects the last bit against the remainder, so its result is exactly the
+``mu`` above. A pivot ``D <= 0`` sets the pivot flag of the knot point and
+stores ``mu = 0`` and ``p = 4``, so every later product with it is zero.
+
+Operations that multiply by ``mu`` take their shift from ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - operation
+     - shift
+     - pivot range without saturation
+   * - factor entry ``L`` (18 fraction bits)
+     - ``H * mu``
+     - ``p - 4``
+     - ``4 <= p <= 20``
+   * - scaled vector ``z`` (16 fraction bits)
+     - ``y * mu``
+     - ``p - 2``
+     - ``2 <= p <= 18``
+
+Together the two admit pivots from 2\ :sup:`-10` to 32 kg m2 without
+saturation.
+
+Algorithm
+---------
+
+Each step below names every lane operation: its terms, its shift, and where
+the rounded result goes. ``A[k]`` denotes a word of composite ``k`` as it
+stands when read. Index ranges: ``a, b, c`` in 0 to 2.
+
+Composite inertias (``mfu_inertia_accumulator``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The composite ``Ic[k]`` of each joint starts as the joint's own inertia. For
+``i = n`` down to 1, with ``p = p(i) > 0``, the composite of ``i`` (now
+final, since all its children have larger numbers) is carried into ``p``.
+``E``, ``r`` are those of joint ``i``, and ``m, h, J`` those of ``Ic[i]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - terms
+     - shift
+   * - ``u[a]``
+     - ``sum_b E[b][a] * h[b]``
+     - 14
+   * - ``w[a]``
+     - ``m * r[a]``
+     - 14
+   * - ``T[a][b]``
+     - ``sum_c J[a][c] * E[c][b]``
+     - 14
+   * - ``Ic[p].m``
+     - ``Ic[p].m * ONE22 + m * ONE22``
+     - 14
+   * - ``Ic[p].h[a]``
+     - ``Ic[p].h[a] * ONE22 + sum_b E[b][a] * h[b] + m * r[a]``
+     - 14
+   * - ``Ic[p].J[a][a]``
+     - ``Ic[p].J[a][a] * ONE22 + sum_c E[c][a] * T[c][a]
+       + sum over c != a of (2 * r[c] * u[c] + r[c] * w[c])``
+     - 14
+   * - ``Ic[p].J[a][b]``, a != b
+     - ``Ic[p].J[a][b] * ONE22 + sum_c E[c][a] * T[c][b]
+       - u[a] * r[b] - r[a] * u[b] - w[a] * r[b]``
+     - 14
+
+``J[a][c]`` reads the symmetric store (``J[0][1]`` is ``xy`` and so on). The
+term ``2 * r[c] * u[c]`` is the term ``r[c] * u[c]`` added twice. The six
+``J`` results of one step read the same ``T``, ``u`` and ``w``. This is
+``X' Ic X`` in the ten-parameter form: ``h' = E'h + m r`` and
+``J' = E'JE + (2 r.u + m r.r) 1 - u r' - r u' - m r r'``.
+
+Children are carried into their parent in descending order of their own
+number, each as one rounding of every parent word. Until its first child is
+carried in, a composite word is the joint's own inertia word.
+
+Mass-matrix columns (``mfu_column_builder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each joint ``i`` the force ``F = Ic[i] S`` has ``n = (J[0][2], J[1][2],
+J[2][2])`` and ``f = (-h[1], h[0], 0)`` of the final ``Ic[i]``, copied
+exactly. ``H[i][i] = J[2][2]``. The force then walks up the chain: for joint
+``j`` from ``i`` towards the root with ``p = p(j) > 0``, using ``E``, ``r`` of
+joint ``j``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - terms
+     - shift
+   * - ``f'[a]``
+     - ``sum_b E[b][a] * f[b]``
+     - 14
+   * - ``n'[a]``
+     - ``sum_b E[b][a] * n[b] + r[a+1] * f'[a+2] - r[a+2] * f'[a+1]``
+       (indices modulo 3)
+     - 14
+
+and ``H[i][p] = n'[2]``. The walks of different joints are independent, so
+they may be interleaved freely.
+
+Tree-sparse LTDL (``mfu_sparse_factorizer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``H = L' D L`` in place, in Featherstone's order. For ``k = n`` down to 1:
+the pivot ``D[k] = H[k][k]`` goes to the reciprocal. Then for every ancestor
+``i`` of ``k``, walking up from ``p(k)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - terms
+     - shift
+   * - ``a = L[k][i]``
+     - ``H[k][i] * mu[k]``
+     - ``p[k] - 4``
+   * - ``H[i][j]`` for ``j`` from ``i`` up to the root
+     - ``H[i][j] * ONE18 - a * H[k][j]``
+     - 10
+
+``H[k][i]`` is overwritten by ``a`` once the updates for ``i`` are done. Every
+update of ``H[i][j]`` is its own rounding, in the order of ``k`` descending.
+Within one ``k`` the updates touch different words, so their order is free.
+
+Substitution (``mfu_solver``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``y`` starts as ``tau``. Forward, for ``i = n`` down to 1 and every ancestor
+``j`` of ``i``: ``y[j] = y[j] * ONE18 - L[i][j] * y[i]``, shift 10, each its
+own rounding in the order of ``i`` descending. Then ``z[i] = y[i] * mu[i]``
+with shift ``p[i] - 2``. Backward, for ``i = 1`` to ``n`` in one operation
+each::
+
+    x[i] = z[i] * ONE18 - sum over ancestors j of L[i][j] * x[j]    (shift 10)
+
+The result frame carries ``x[1]`` to ``x[n]``.
+
+Flags
+~~~~~
+
+A knot point's saturation flag is set by any saturated write-back of its
+operations, intermediates included. Its pivot flag is set by any ``D <= 0``.
+Both belong to the column buffer that holds the knot point, go into the status
+word of its result frame, and are cleared when the buffer returns to stage A.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+   * - ``mfu_model_loader``
+     - parses and checks frames, writes the idle transform and inertia
+       buffer, fills that buffer's parent table
+   * - ``mfu_inertia_accumulator``
+     - stage A, first part: composite inertias
+   * - ``mfu_column_builder``
+     - stage A, second part: mass-matrix columns
+   * - ``mfu_sparse_factorizer``, ``mfu_pivot_reciprocal``
+     - stage B, first part: LTDL
+   * - ``mfu_solver``
+     - stage B, second part: substitution and the result frame
+   * - ``mfu_lane_arbiter``, ``mfu_operand_fetch``, ``mfu_operand_crossbar``,
+       ``mfu_mac_lane``
+     - the lane array and its operand path
+   * - ``mfu_apb_registers``, ``mfu_core_registers``
+     - registers, counters and the debug read, on each side of the crossing
+   * - ``mfu_telemetry_pipe``
+     - the telemetry pass-through
+   * - ``mfu_sram_bank``, ``mfu_clock_gate``, ``mfu_synchronizer``,
+       ``mfu_reset_synchronizer``
+     - wrappers of the macro, the clock gate and the synchronizers
+
+Up to four knot points are in flight: two in the transform and inertia
+buffers, two in the column buffers. The loader fills the idle transform and
+inertia buffer, alternating 0 and 1. Stage A takes the full one in the same
+order, copies its parent table, joint count, status and ``tau`` into its
+column buffer, computes composites and columns, and hands the column buffer to
+stage B. Stage B factors, solves and sends the result frame. Buffers change
+hands by full and empty flags. When ``result_ready`` is held low, stage B
+stalls, stage A fills its column buffer and waits, the loader fills the second
+input buffer, and ``model_ready`` falls.
+
+A frame that fails a check still takes an input buffer, marked with its error.
+Stage A copies the mark and skips the computation, and stage B sends its
+status-only frame in turn. Results therefore leave in the order the models
+arrived, and a bad frame applies back-pressure like a good one.
+
+Lane operations
+~~~~~~~~~~~~~~~
+
+A lane operation belongs to one stage and runs in one group of lanes. Each
+term multiplies a broadcast operand (a word read through the crossbar, or a
+constant) by a lane operand (a word from the lane's own operand file, a second
+crossbar word, or a constant), adds or subtracts it, and the last term writes
+every lane's result back with the operation's shift to a column-buffer word,
+to the lane's operand file, or to both. Every lane has an operand file of
+eight words for each stage. Only stage A writes stage A's entries and only
+stage B writes stage B's, and the debug read writes none, so a stage can keep
+a transform in the file across accumulations.
+
+``mfu_lane_arbiter`` grants a lane to one stage for a whole accumulation, from
+its first term to its write-back. Between accumulations stage B has priority,
+because the pivot recurrence cannot be pipelined, and stage A takes the lanes
+that stage B leaves idle. A lane's owner never changes inside an
+accumulation, which an assertion in ``mfu_lane_arbiter`` checks.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - L0
+     - lane operand registers (the end of the fetch)
+   * - L1
+     - partial products and the first compression levels
+   * - L2
+     - the rest of the compression and the carry-propagate add
+   * - L3
+     - 40-bit accumulate
+   * - W1, W2
+     - shift, round and saturate, then the bank write
+
+Fetch
+~~~~~
+
+The fetch takes four core cycles from the address register to the lane
+operand register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work in the cycle before it
+   * - 0
+     - address register in ``mfu_operand_fetch``
+     -
+   * - 1
+     - SRAM input latch
+     - address and chip selects to both macros of the pair
+   * - 2
+     - read-data register beside each macro
+     - half-cycle read, data after the falling edge
+   * - 3
+     - crossbar register
+     - selection of the lane operands from the eight macro words, with the
+       buffer bit in the select
+   * - 4
+     - lane operand register or operand file
+     - distribution, hold or broadcast
+
+A debug read from APB goes through the same path. ``mfu_operand_fetch``
+counts its latency on ``core_clk`` from the cycle that loads the address
+register to the cycle that loads the operand register, and the count reads as
+``FETCH_CYCLES``. The count is 4.
+
+Memories
+--------
+
+All eight macros are ``sky130_sram_1kbyte_1rw1r_32x256_8``. Port 0 serves
+every read and write. Port 1 is tied off (``csb1`` high, ``clk1`` low,
+``addr1`` low). Each macro has its own read-data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - macro
+     - contents
+   * - 0, 1
+     - ``T0``, ``T1``
+     - transform buffer 0 and 1
+   * - 2, 3
+     - ``I0``, ``I1``
+     - inertia buffer 0 and 1
+   * - 4, 5
+     - ``E0``, ``E1``
+     - column buffer 0, words 0 to 255 and 256 to 511
+   * - 6, 7
+     - ``O0``, ``O1``
+     - column buffer 1, words 0 to 255 and 256 to 511
+
+Transform buffer, joint ``i`` at ``12 (i - 1)``: ``E`` row by row (9 words),
+then ``r`` (3 words). 192 of 256 words at 16 joints.
+
+Inertia buffer, joint ``i`` at ``10 (i - 1)``: ``m``, ``h`` (3), ``J`` (xx,
+yy, zz, xy, xz, yz), and ``tau[i]`` at ``160 + (i - 1)``. 176 of 256 words.
+
+Column buffer (512 words, bit 8 of the word address selects the macro):
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to 159
+     - composite of joint ``i`` at ``10 (i - 1)``, inertia-buffer order
+   * - 160 to 175
+     - ``tau`` copy, then ``y``, ``z`` and ``x`` in place
+   * - 176 to 255
+     - stage A scratch: ``u``, ``w``, ``T`` and force vectors
+   * - 256 to 391
+     - ``H`` lower triangle, ``H[i][j]`` (``j <= i``) at
+       ``256 + i (i - 1) / 2 + (j - 1)``; ``L`` and ``D`` replace it in place
+   * - 392 to 407
+     - reciprocal word of pivot ``i`` at ``392 + (i - 1)``
+   * - 408 to 511
+     - stage B scratch
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``core_clk``
+     - 80 MHz
+     - the whole computation, loader, result port, core registers
+   * - ``apb_pclk``
+     - 40 MHz
+     - APB registers
+   * - ``tlm_clk``
+     - 62.5 MHz
+     - telemetry pass-through
+
+The three clocks are asynchronous to each other. The core and APB domains
+exchange accesses by a four-phase request and acknowledge handshake, with
+``mfu_synchronizer`` (two flops) on the request and on the acknowledge. The
+data that crosses is held in registers without reset, loaded only while that
+handshake is idle, and is stable whenever the other side samples it. Status
+levels cross as single held bits through ``mfu_synchronizer``. The telemetry
+domain exchanges nothing with the others.
+
+Each reset is asserted asynchronously and released through
+``mfu_reset_synchronizer`` (two flops) in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n``
+     - 100 ns (three ``apb_pclk`` cycles and two ``core_clk`` cycles)
+     - clears the core domain and its side of the handshake. ``model_ready``
+       and ``result_valid`` are low. The APB side sees a synchronized copy,
+       answers every core-bound access with ``apb_pslverr``, and ends a pending
+       one the same way. Configuration returns to its default in the core.
+   * - ``apb_presetn``
+     - 100 ns
+     - clears the APB domain and its side of the handshake. The core keeps
+       running with the configuration it last received.
+   * - ``tlm_rst_n``
+     - 50 ns (three ``tlm_clk`` cycles)
+     - clears the two valid bits of the pass-through

@@ -7,7 +7,7 @@ revolute joints, forms the joint-space mass matrix by the composite-rigid-body
 method, factors it by tree-sparse LTDL, and solves for the joint
 accelerations. Models arrive from the kinematics block on a 64-bit valid/ready
 link and accelerations leave for the MPC solver on a 32-bit valid/ready link.
-All arithmetic runs on a shared array of ``LANES`` MAC lanes fed from eight
+All arithmetic runs on one array of ``LANES`` MAC lanes, fed from eight
 256x32 SRAMs. The block is hardened flat as ``mfu`` in sky130hd at 80 MHz.
 
 Ports, frame formats and registers are given in the interface document. This
@@ -472,6 +472,28 @@ Column buffer (512 words, bit 8 of the word address selects the macro):
    * - 408 to 511
      - stage B scratch
 
+Throughput
+----------
+
+Throughput is measured on a 12-joint serial chain (``p(i) = i - 1``), the
+densest tree of that size, streamed back to back with ``result_ready`` held
+high. Cycles per model is the steady-state interval, in ``core_clk`` cycles,
+between the ``result_last`` beats of successive models, averaged over at least
+eight models after two for warm-up. It must not exceed::
+
+    200 + 9600 / LANES
+
+which is 1,400 cycles at 8 lanes and 1,800 at 6. ``LANES`` lies between 6 and
+10 and is chosen at first synthesis to bring the block near 38,000 standard
+cells. The testbench's workload run reports the measured figure as
+``FIGURE model_cycles`` with the lane count as ``FIGURE lanes``.
+
+The schedule's own figures come from the cycle model,
+``model/cycle_model.py``, which counts lane slots and SRAM port accesses per
+port and per cycle, write-backs included, with every lane granted for a whole
+accumulation and stage B waiting for a lane. Its results at every lane count
+from 6 to 10 are recorded in ``runs/cycle_model.rst``.
+
 Clocks and resets
 -----------------
 
@@ -521,3 +543,341 @@ Each reset is asserted asynchronously and released through
    * - ``tlm_rst_n``
      - 50 ns (three ``tlm_clk`` cycles)
      - clears the two valid bits of the pass-through
+
+Telemetry pass-through
+----------------------
+
+``mfu_telemetry_pipe`` carries ``tlm_in_valid`` and ``tlm_in_data`` through
+exactly two register stages on ``tlm_clk`` and drives ``tlm_out_valid`` and
+``tlm_out_data`` from the second stage, so a beat leaves two cycles after it
+enters. No logic stands before, between or after the stages. The first stage is
+placed within 100 um of the west pins and the second within 100 um of the east
+pins. The path across the die is therefore a register-to-register path with the
+whole 16 ns period, and each port path is short.
+
+Only the two valid flops are reset, by ``tlm_rst_n`` through its reset
+synchronizer. The 256 data flops have no reset and load on every edge, so
+``tlm_out_data`` is meaningful only while ``tlm_out_valid`` is high.
+
+After ``tlm_rst_n`` rises, a beat presented at either of the first two rising
+edges of ``tlm_clk`` is dropped, because the reset synchronizer still holds the
+valid flops in reset at those edges. From the third edge on every beat passes.
+The edges are counted from the first one that samples ``tlm_rst_n`` high. A
+release inside the synchronizer's recovery window may be sampled at that edge
+or at the next one, so a testbench releases ``tlm_rst_n`` away from the rising
+edge.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - ``core_clk`` 80 MHz, ``apb_pclk`` 40 MHz, ``tlm_clk`` 62.5 MHz
+     - low
+     - low
+     - normal operation
+   * - ``shift``
+     - every clock 20 MHz
+     - high
+     - high
+     - loading and unloading the scan chains
+
+Both modes are timed at the slow corner (ss, 1.60 V, 100 C) and the fast
+corner (ff, 1.95 V, -40 C). The three clocks stay asynchronous to each other
+in both modes.
+
+Test
+----
+
+The block has full scan. Every flop is a scan flop on one of ten chains,
+except the six flops of the three reset synchronizers. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+   * - 0 to 7
+     - ``core_clk``
+     - every core-domain flop, in eight chains balanced in length
+   * - 8
+     - ``apb_pclk``
+     - every APB-domain flop
+   * - 9
+     - ``tlm_clk``
+     - the 258 flops of the telemetry pass-through and nothing else
+
+No chain ends on the first flop of an ``mfu_synchronizer``. The reset
+synchronizers stay off the chains because ``test_mode`` bypasses them. With
+``test_mode`` high each domain's reset comes straight from its pin, so that the
+tester controls it. The scan check expects exactly those six flops outside the
+chains. The lengths of the chains are set by scan insertion and listed in the
+integration notes.
+
+``scan_en`` high shifts the chains and opens every clock gate through its test
+enable. Clock gates are instantiated in the RTL as ``mfu_clock_gate``, which
+holds one ``sky130_fd_sc_hd__sdlclkp``. There is one gate per lane, one per
+unit and one per group of read-data registers, and the test enable of each is
+``scan_en``.
+
+The SRAMs are not scanned. The address registers that drive them and the
+read-data registers that capture from them are on the core chains.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide, west to east, as it is tall. Its size
+follows from a starting utilization of 46%, counted as OpenROAD's
+``initialize_floorplan -utilization`` counts it: the synthesized standard-cell
+area plus the area of the eight macros, over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - one macro
+     - 479.78 x 397.5 um, 190,713 um2
+     - the macro's LEF
+   * - eight macros
+     - 1.526 mm2
+     - 8 x 190,713 um2
+   * - standard cells
+     - about 0.48 mm2
+     - estimate for about 38,000 cells
+   * - core area
+     - 4.36 mm2
+     - (1.526 + 0.48) / 0.46
+   * - core height
+     - 1,651 um
+     - square root of 4.36 mm2 / 1.6
+   * - core width
+     - 2,641 um
+     - 1.6 x 1,651 um
+
+The core is taken as 2,640 x 1,650 um. The west and east margins between core
+and die are 1.6 times the north and south margins, so the die keeps the
+core's ratio. With a north margin ``m`` the die is ``(2,640 + 3.2 m)`` by
+``(1,650 + 2 m)``, which is 1.6:1 for any ``m``. These figures are an
+estimate. The outline is fixed at RTL freeze from the measured cell area by
+the same arithmetic, and then joins the sign-off limits as a goal on die area.
+
+Macros
+~~~~~~
+
+The macros stand in two rows of four along the north and south core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east, with orientation
+   * - north
+     - ``T0`` MY, ``T1`` R0, central gap, ``I0`` MY, ``I1`` R0
+   * - south
+     - ``E0`` R180, ``E1`` MX, central gap, ``O0`` R180, ``O1`` MX
+
+The pins of port 0 lie on the macro's bottom edge and on the lower part of its
+left edge. R0 in the north row and MX in the south row turn the bottom edge
+toward the spine between the rows. The west macro of each pair is also
+mirrored west to east (MY in the north row, R180 in the south row), so that
+the side pins of both macros of a pair face the channel between them.
+
+A 40 um strip separates each row from its core edge and the outer macros from
+the west and east core edges, because the tied-off pins of port 1 sit on the
+outer edges and are routed in the strip. The two macros of a pair are 60 um
+apart. The spine and the central gap follow from the core size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - size
+     - arithmetic
+   * - spine height
+     - 775 um
+     - 1,650 - 2 x (40 + 397.5)
+   * - central gap width
+     - about 520 um
+     - 2,640 - 2 x 40 - 4 x 479.78 - 2 x 60
+
+Soft placement blockages fill the pair channels, so that cells do not crowd
+the side pins there.
+
+Units and pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - contents
+   * - middle of the spine, west to east
+     - the lane array in one row, with the operand crossbar on both sides of it
+   * - centre of the spine
+     - ``mfu_operand_fetch`` and ``mfu_lane_arbiter``
+   * - spine, toward the north row
+     - ``mfu_inertia_accumulator`` and ``mfu_column_builder``
+   * - spine, toward the south row
+     - ``mfu_sparse_factorizer``, ``mfu_pivot_reciprocal`` and ``mfu_solver``,
+       with the result port at the east end
+   * - north central gap
+     - ``mfu_model_loader``, beside the model-in pins
+   * - south central gap
+     - ``mfu_apb_registers``, ``mfu_core_registers``, the reset synchronizers
+       and the test ports
+   * - south edge of the spine
+     - the telemetry corridor, first stage at its west end and second stage at
+       its east end
+   * - beside each macro's spine edge
+     - that macro's read-data register
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - model-in, over the central gap
+   * - east
+     - result-out, and telemetry out at the height of the corridor
+   * - west
+     - telemetry in, at the height of the corridor
+   * - south
+     - APB, clocks, resets and test, under the central gap
+
+Signals route on met1 to met4 only. The telemetry corridor runs west to east on
+met3 and crosses the north-south bank buses, which use met2 and met4.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - grid
+   * - met1
+     - rails along every standard-cell row
+   * - met4
+     - vertical straps over the cell areas, and the macros' own supply pins
+       (``vccd1``, ``vssd1``)
+   * - met5
+     - horizontal straps across the whole block, over the macros too
+
+The met5 straps are joined to the met4 straps in the cell areas and to the
+macros' supply pins on met4. They are the block's supply pins. The chip
+connects each strap at its west and east ends, so the static IR analysis feeds
+every strap at both ends. Signals stay on met1 to met4, and the rest of met5
+belongs to the chip.
+
+The static drop is at most 3% of the supply on each rail. The logic's power
+comes from the activity of the testbench's workload run, and each SRAM counts
+4 mW, because the macro has no characterized power. The chip's drop up to the
+strap ends adds to the block's, so the 3% is the block's share of the chip's
+budget and not the whole of it.
+
+Clock tree
+----------
+
+Each clock has its own tree from its south pin: ``core_clk``, ``apb_pclk`` and
+``tlm_clk``. The clock gates sit inside the trees that they serve. The clock
+pin of every SRAM is balanced with the flops that launch its address. The
+macro latches its inputs at the edge at which those flops launch the next
+address, so any skew between them is lost from setup or from hold. The ``tlm_clk`` tree reaches both ends of the corridor, and its two
+stage groups are balanced against each other.
+
+The constraints are read again after the trees are built, so that the port
+budgets count from the real mean clock arrival at the port registers rather
+than from an ideal clock.
+
+Verification
+------------
+
+The testbench, ``tb/mfu_tb.sv``, is written from this specification and the
+interface document and not from the RTL. It drives the block only at its ports
+and registers and compares every result beat, with its last flag, against the
+vectors that the reference model writes into ``tests/cases``. Every run ends
+with ``BENCH PASS`` or reports ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``test=workload``
+     - twelve 12-joint chains back to back, ``result_ready`` high, and a
+       debug read of every macro
+     - every result beat, ``FIGURE lanes``, ``FIGURE fetch_cycles`` (at most
+       4) and ``FIGURE model_cycles`` (within the throughput limit)
+   * - ``test=random``
+     - random chains and branched trees of 1 to 16 joints, 15 and 16 included,
+       with random gaps on both links
+     - every result beat
+   * - ``test=pivots``
+     - pivots across the reciprocal's range, and one pivot that is not
+       positive
+     - every result beat and the PIVOT bit
+   * - ``test=saturation``
+     - a model that saturates, followed by a clean one
+     - each frame's status word, STATUS and STICKY
+   * - ``test=backpressure``
+     - ``result_ready`` held low across frames of different topologies
+     - ``model_ready`` falls, no beat is lost or repeated, every result beat
+   * - ``test=malformed``
+     - joint counts 0, 17 and 31, a bad parent, ``model_last`` early and late,
+       each between good frames
+     - status-only frames, result order
+   * - ``test=debug``
+     - a debug read of every macro, and ``core_rst_n`` asserted with a debug
+       read pending and in each cycle of the handshake
+     - DEBUG_DATA against the memory maps, FETCH_CYCLES, ``apb_pslverr``, no
+       hung access, the first access after the reset
+   * - ``test=resets``
+     - each reset alone in mid-traffic, every reset at its minimum length
+       alone and together from a random state, and in each cycle of a
+       transfer between clocks
+     - the ports while in reset, an access in the first cycle after each
+       reset ends, the frames that follow
+   * - ``test=config``
+     - CONTROL.ACCEPT cleared, then ``core_rst_n`` alone or ``apb_presetn``
+       alone
+     - STATUS bit 5 and the configuration in force until the resend
+   * - ``test=registers``
+     - every register at its reset value, unaligned and unmapped addresses,
+       core-bound accesses during a core reset
+     - read values, no wait state on APB-local registers, ``apb_pslverr``,
+       STICKY write-one-to-clear, an access in the first cycle after
+       ``apb_presetn`` ends
+   * - ``test=telemetry``
+     - random beats, and beats at the first three edges after ``tlm_rst_n``
+       rises
+     - the two-cycle latency, the first two beats dropped and the third
+       passed
+
+The reference model, ``model/mfu_model.py``, computes every lane operation of
+this specification on integers, bit for bit, and turns a model-in stream into
+its result frames. ``model/make_vectors.py`` writes the test vectors from it.
+``model/check_model.py`` regenerates them and compares them with
+``tests/cases``, checks the column-buffer map at 16 joints and checks a few
+hand-computed terms of the product and the write-back. A double-precision
+reference with the full 6x6 spatial algebra gives the accuracy of the
+fixed-point accelerations on the benchmark robots, recorded in
+``runs/accuracy.rst``. The cycle model's figures are in
+``runs/cycle_model.rst``.
+
+The project's own scripts add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and a
+check of the placed design against the floorplan and scan rules of this
+document. Sign-off is ``signoff run signoff/mfu.toml``.

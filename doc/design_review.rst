@@ -1,0 +1,144 @@
+Moreton-MFU design review
+=========================
+
+The architecture plan was reviewed before design work began, against the
+requirements alone. The reviewers worked concrete cases through the plan,
+recomputed its budgets and reported only faults that they could show with a
+failing case. Findings R1 to R9 come from that review. A second review of the
+specification found cases C1 to C5. Every fix below is part of the
+specification or the interface document, and each row names the testbench run
+or the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one read-data register per macro pair, stage A's three pairs give
+       three words a cycle, while eight lanes whose two operands both change
+       need six. Stage A's multiply-accumulates then take at least 1,535
+       cycles against the 1,400 budget.
+     - serious
+     - One read-data register per macro, so the crossbar sees eight words a
+       cycle, and an operand file in every lane, so that a transform or force
+       vector is read once per joint and reused while the other operand is
+       broadcast.
+     - ``runs/cycle_model.rst`` (port accesses and cycles per model at 6 to
+       10 lanes), ``test=workload`` (``FIGURE model_cycles``)
+   * - R2
+     - Composites stored as 21 entries of a 6x6 make a 16-joint model need 520
+       words of a 512-word column buffer (516 at 15 joints). The 12-joint
+       benchmark fits and would not show it.
+     - serious
+     - Inertias and composites in the ten-parameter form, transformed from the
+       rotation and translation directly. The column buffer's map holds a
+       16-joint model and both stages' scratch areas in 512 words.
+     - ``test=random`` (15 and 16 joints, chains and branched trees), the
+       model's memory-map check
+   * - R3
+     - The reciprocal's shift was never applied, because write-back rounded
+       at one fixed place. A light distal link with a pivot near 2^-8 of full
+       scale gave factor entries 2^8 too small, or saturated without a flag.
+     - serious
+     - A result shift in every lane operation, a variable 24-bit window at
+       write-back with saturation and a flag, and the mantissa and shift
+       stored together in one word.
+     - ``test=pivots`` (bit-exact against the model), ``runs/accuracy.rst``
+   * - R4
+     - With ``result_ready`` held low, four knot points become live, but the
+       plan kept three parent tables, so the walker of an older knot point
+       read a newer model's parents.
+     - serious
+     - One parent table per buffer, four in all, with stage A copying the
+       table and ``tau`` into its column buffer.
+     - ``test=backpressure``
+   * - R5
+     - Stage B took a lane by priority in the middle of stage A's
+       accumulation, cleared the partial sum, and stage A's remaining terms
+       were added to stage B's product, with no flag.
+     - serious
+     - A lane is granted to one stage from the first term of an accumulation
+       to its write-back. Stage B's priority applies only between
+       accumulations.
+     - ``test=workload``, ``test=random``, the assertion in
+       ``mfu_lane_arbiter``, ``runs/cycle_model.rst`` (the waits)
+   * - R6
+     - Fetch latency counted on ``apb_pclk`` could neither show 4 nor reveal a
+       fetch of 5 or 6. A core reset with a debug read pending hung APB3 until
+       ``apb_presetn``, or returned stale data.
+     - serious
+     - The latency is counted on ``core_clk`` in ``mfu_operand_fetch`` and
+       read as FETCH_CYCLES. The APB side sees a synchronized core reset and
+       answers core-bound accesses, a pending one included, with
+       ``apb_pslverr``. The minimum ``core_rst_n`` length covers the APB
+       synchronizer.
+     - ``test=debug`` (``FIGURE fetch_cycles``, core reset with a read
+       pending and in each cycle of the handshake)
+   * - R7
+     - One sticky saturation flag served two knot points in flight, so a
+       saturation in one marked the other's status word.
+     - minor
+     - Saturation and pivot flags per column buffer, set by the destination of
+       each operation and cleared when the buffer returns to stage A. The APB
+       bits are their OR.
+     - ``test=saturation``
+   * - R8
+     - The telemetry reset synchronizer fitted on no scan chain, and a beat in
+       the first cycles after ``tlm_rst_n`` rose passed or was dropped
+       depending on phase.
+     - minor
+     - The flops of all three reset synchronizers stay off the chains, since
+       ``test_mode`` bypasses them. Beats at the first two ``tlm_clk`` edges
+       after the release are dropped, and from the third on every beat
+       passes.
+     - the scan check, ``test=telemetry``
+   * - R9
+     - The plan applied the 1.6:1 ratio to the core, and equal 10 um margins
+       then made the die 1.593:1.
+     - minor
+     - The west and east margins are 1.6 times the north and south margins,
+       and the die is the outline that the goals judge.
+     - the die aspect goal of the sign-off limits, the floorplan check
+   * - C1
+     - Stage B could overwrite lane operand-file words that stage A still
+       relied on between its accumulations.
+     - serious
+     - Every lane has eight operand-file words for each stage, written only by
+       that stage.
+     - ``test=workload``, ``test=random`` (stages overlapped, bit-exact)
+   * - C2
+     - With ``result_ready`` registered before use, a beat offered in the
+       cycle that ``result_ready`` fell was lost or sent twice.
+     - serious
+     - ``result_ready`` steers a two-entry result buffer directly, while
+       ``result_valid``, the result data and ``model_ready`` stay registered.
+     - ``test=backpressure``, ``test=random`` (gaps in ``result_ready``)
+   * - C3
+     - The status-only frame of a bad model had no storage and no place in
+       the result order.
+     - serious
+     - A bad frame takes an input buffer marked with its error and passes
+       through stage A and stage B in turn, so results leave in model order
+       and bad frames apply back-pressure.
+     - ``test=malformed``
+   * - C4
+     - A reset of one domain could change handshake data while the other
+       domain sampled it.
+     - serious
+     - Data that crosses is held in registers without reset, loaded only
+       while that handshake is idle. Only the request and acknowledge state
+       is reset.
+     - ``test=resets`` (resets in each cycle of a transfer), ``test=debug``
+   * - C5
+     - After a reset of one domain alone, CONTROL on the APB side and the
+       configuration in the core disagreed.
+     - minor
+     - The APB side resends CONTROL after either reset ends. Until then the
+       core keeps its last configuration after an APB reset and runs on the
+       default after a core reset, and STATUS bit 5 is high.
+     - ``test=config``

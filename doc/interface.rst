@@ -182,10 +182,10 @@ upper 8 bits are ignored. The formats are those of the specification.
      - bits 31:0
      - bits 63:32
    * - 0
-     - joint count ``n`` in bits 4:0, tag in bits 31:16
+     - joint count ``n`` in bits 4:0, tag in bits 31:16, bits 15:5 ignored
      - ignored
    * - ``1 + 12 (i - 1)``
-     - parent ``p(i)`` in bits 4:0
+     - parent ``p(i)`` in bits 4:0, bits 31:5 ignored
      - ``tau``
    * - ``+1``
      - ``E[0][0]``
@@ -227,7 +227,7 @@ Result frame
 ------------
 
 A result frame starts with a status word, followed for a good frame by
-``x[1]`` to ``x[n]``, each with 16 fraction bits and sign-extended to 32
+``x[1]`` to ``x[n]``, each with 15 fraction bits and sign-extended to 32
 bits. ``result_last`` marks the last beat.
 
 .. list-table::
@@ -253,7 +253,8 @@ bits. ``result_last`` marks the last beat.
 A frame with COUNT, PARENT or LENGTH set is dropped and answered by its status
 word alone, with ``result_last``. With COUNT set the loader checks nothing
 else and discards beats up to ``model_last``. A frame whose ``model_last``
-comes early ends there. One that reaches beat ``12 n`` without
+comes early ends there. PARENT and LENGTH are both reported when both
+apply. One that reaches beat ``12 n`` without
 ``model_last`` has its remaining beats discarded up to ``model_last``. PIVOT
 and SATURATION do not drop the frame: its accelerations are sent as computed.
 

@@ -62,8 +62,8 @@ The spatial transform of joint ``i`` is ``X = [E 0; -E rx E]`` (``rx`` the
 cross-product matrix of ``r``), and the spatial inertia is
 ``I = [J hx; hx' m1]``. Every value is a 24-bit two's-complement number with
 the fraction bits above. The unit computes ``qdd = H^-1 tau`` where ``H`` is
-the joint-space mass matrix. Accelerations leave with 16 fraction bits, in
-rad/s2, range [-128, 128).
+the joint-space mass matrix. Accelerations leave with 15 fraction bits, in
+rad/s2, range [-256, 256).
 
 Derived quantities have these formats:
 
@@ -79,7 +79,7 @@ Derived quantities have these formats:
    * - factor entries ``L``
      - 18
    * - scaled vector ``z`` and accelerations ``x``
-     - 16
+     - 15
    * - rotation intermediates ``u``, ``w``, ``T``, force vectors ``n``, ``f``
      - 14
    * - reciprocal mantissa ``mu``
@@ -168,12 +168,12 @@ Operations that multiply by ``mu`` take their shift from ``p``:
      - ``H * mu``
      - ``p - 4``
      - ``4 <= p <= 20``
-   * - scaled vector ``z`` (16 fraction bits)
+   * - scaled vector ``z`` (15 fraction bits)
      - ``y * mu``
-     - ``p - 2``
-     - ``2 <= p <= 18``
+     - ``p - 1``
+     - ``1 <= p <= 17``
 
-Together the two admit pivots from 2\ :sup:`-10` to 32 kg m2 without
+Together the two admit pivots from 2\ :sup:`-10` to 16 kg m2 without
 saturation.
 
 Algorithm
@@ -236,7 +236,9 @@ Mass-matrix columns (``mfu_column_builder``)
 
 For each joint ``i`` the force ``F = Ic[i] S`` has ``n = (J[0][2], J[1][2],
 J[2][2])`` and ``f = (-h[1], h[0], 0)`` of the final ``Ic[i]``, copied
-exactly. ``H[i][i] = J[2][2]``. The force then walks up the chain: for joint
+exactly, except that ``-h[1]`` of ``h[1] = -2^23`` is clamped to ``2^23 - 1``
+and sets the saturation flag. ``H[i][i] = J[2][2]``. The force then walks up
+the chain: for joint
 ``j`` from ``i`` towards the root with ``p = p(j) > 0``, using ``E``, ``r`` of
 joint ``j``:
 
@@ -287,7 +289,7 @@ Substitution (``mfu_solver``)
 ``y`` starts as ``tau``. Forward, for ``i = n`` down to 1 and every ancestor
 ``j`` of ``i``: ``y[j] = y[j] * ONE18 - L[i][j] * y[i]``, shift 10, each its
 own rounding in the order of ``i`` descending. Then ``z[i] = y[i] * mu[i]``
-with shift ``p[i] - 2``. Backward, for ``i = 1`` to ``n`` in one operation
+with shift ``p[i] - 1``. Backward, for ``i = 1`` to ``n`` in one operation
 each::
 
     x[i] = z[i] * ONE18 - sum over ancestors j of L[i][j] * x[j]    (shift 10)
@@ -301,6 +303,17 @@ A knot point's saturation flag is set by any saturated write-back of its
 operations, intermediates included. Its pivot flag is set by any ``D <= 0``.
 Both belong to the column buffer that holds the knot point, go into the status
 word of its result frame, and are cleared when the buffer returns to stage A.
+
+Accuracy
+~~~~~~~~
+
+On the benchmark robots (a 12-joint serial chain, a branched 12-joint tree, one
+joint and 16 joints) with joint accelerations up to 4 rad/s2, the
+accelerations agree with a double-precision solution within 2 rad/s2 at worst
+and 0.2 rad/s2 RMS. The error grows toward the distal joints, because their
+small pivots have few significant bits in the mass matrix's 14 fraction bits.
+The scaled vector ``z = L x`` must stay within its range of 256, which limits
+the accelerations of light distal links. A frame that exceeds it is flagged.
 
 Units and pipeline
 ------------------

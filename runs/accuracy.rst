@@ -66,7 +66,7 @@ Errors are in rad/s2, against the reference on the quantized model.
      - max abs ``z``
      - pivots (kg m2)
    * - serial chain, 12
-     - 2
+     - 0
      - 1.62
      - 0.131
      - 1.77
@@ -111,24 +111,24 @@ Errors are in rad/s2, against the reference on the quantized model.
      - RMS error
      - max abs ``z``
    * - serial chain, 12
-     - 162 of 298
+     - 40 of 298
      - 7.11
-     - 0.634
+     - 0.639
      - 535
    * - branched tree, 12
-     - 107 of 300
-     - 3.23
-     - 0.393
+     - 9 of 300
+     - 3.77
+     - 0.407
      - 361
    * - single joint
      - 0 of 300
-     - 8.0e-6
-     - 4.4e-6
+     - 1.6e-5
+     - 8.7e-6
      - 20
    * - branched tree, 16
-     - 149 of 300
-     - 3.72
-     - 0.485
+     - 32 of 300
+     - 4.99
+     - 0.526
      - 452
 
 At 20 rad/s2 two serial-chain configurations needed more than 512 N m and
@@ -150,23 +150,22 @@ Every pivot of the benchmark robots lies in the specification's range. The
 smallest is 0.00104 kg m2 (the 0.3 kg distal link about its own axis) and the
 largest 8.15 kg m2, so ``p`` runs from 4 to 17.
 
-The scaled vector ``z`` overflows its format. It has 16 fraction bits and a
-range of 128, but ``z = L qdd`` and not ``qdd``. A light distal link has
-``L`` entries up to 22, so ``z`` reaches 134 at 4 rad/s2 and 535 at
-20 rad/s2. The write-back of ``z`` saturates in 2 of 300 serial-chain models
-at 4 rad/s2 and in a third to a half of the models of every multi-joint
-robot at 20 rad/s2. Those frames carry SATURATION and wrong accelerations. The
-largest format that the pivot range allows is 14 fraction bits (shift
-``p - 4``, range 512), which still leaves the serial chain at 20 rad/s2 just
-over the limit, so the format of ``z`` or the order of the substitution
-needs a change in the specification.
+The scaled vector ``z = L x`` is larger than the accelerations, since a light
+distal link has ``L`` entries up to 22. ``z`` reaches 134 at 4 rad/s2 and 535
+at 20 rad/s2. With the 16 fraction bits first given to ``z`` it saturated in
+2 of 300 serial-chain models at 4 rad/s2, so ``z`` and the accelerations now
+carry 15 fraction bits (range 256) and ``z`` takes the shift ``p - 1``. None
+of the models at 4 rad/s2 is then flagged. At 20 rad/s2 a sixth of the
+multi-joint models still exceed the range and are flagged, which the
+specification states as a limit of the format.
 
 The accuracy on the distal joints is set by the 14 fraction bits of ``H``.
 A pivot of 0.001 kg m2 is about 17 units of the last place. Rounding ``H``
 alone to its format and solving exactly already gives 0.55 rad/s2 on the
 serial chain at 4 rad/s2, and the rounding of every walk step and every LTDL
-update brings the total to 1.6 to 3 times that. The specification states
-no accuracy target, so these figures are not judged against one.
+update brings the total to 1.6 to 3 times that. The specification's
+accuracy target (2 rad/s2 at worst, 0.2 rad/s2 RMS, at 4 rad/s2) rests on
+these figures.
 
 ``L`` reaches 22.2 against its range of 32 on the serial chain.
 

@@ -215,7 +215,7 @@ which Verilator and Icarus ``$readmemh`` skip.
    * - saturation
      - 8
      - 668
-     - accelerations beyond 128 rad/s2, a pivot above 32 kg m2 (``z`` shift
+     - accelerations beyond 256 rad/s2, a pivot above 16 kg m2 (``z`` shift
        17), a pivot below 2\ :sup:`-10` kg m2 (``L`` shift -1) and a
        composite inertia beyond 512 kg m2, each followed by a clean serial
        chain

@@ -267,14 +267,20 @@ Timing of the links
 A beat moves on a ``core_clk`` edge at which valid and ready are both high.
 Valid, once high, stays high with its data until the beat moves. The block
 keeps ``model_ready`` and ``result_valid`` low while ``core_rst_n`` is low and
-until its synchronized release. The first access after a reset may come in
-the first cycle after the release.
+until its synchronized release. A model beat or a telemetry beat may come in
+the first cycle after the release of its domain's reset. The APB side sees the
+core leave reset two to three ``apb_pclk`` cycles after the core does, and a
+core-bound access in that window still ends with ``apb_pslverr``. STATUS bit 0
+shows when core-bound accesses are taken again.
 
 Registers
 ---------
 
 The registers are 32 bits wide, at word addresses. An APB-local register
-answers in the access phase with no wait. A core-bound access crosses to the
+answers in the access phase with no wait, except for a transfer whose setup
+phase comes before the synchronized release of ``apb_presetn``, which takes
+one wait state. A write to a read-only register is ignored and ends without
+error. Unused bits read as 0, and the counters wrap at 2\ :sup:`32`. A core-bound access crosses to the
 core by the handshake and waits for its acknowledge. While the core is in
 reset a core-bound access ends at once with ``apb_pslverr``, and one that is
 pending ends the same way. An unmapped address ends with ``apb_pslverr``.
@@ -333,7 +339,8 @@ pending ends the same way. An unmapped address ends with ``apb_pslverr``.
      - RO
      - core-bound
      - 0
-     - ``core_clk`` cycles between the last two ``result_last`` beats
+     - ``core_clk`` cycles between the last two ``result_last`` beats, 0
+       until two have moved
    * - 0x01C
      - STALL_COUNT
      - RO

@@ -544,7 +544,8 @@ Each reset is asserted asynchronously and released through
      - minimum low time
      - effect
    * - ``core_rst_n``
-     - 100 ns (three ``apb_pclk`` cycles and two ``core_clk`` cycles)
+     - 100 ns (four ``apb_pclk`` edges for the APB side to drop a pending request, and
+       two ``core_clk`` cycles before the core samples it)
      - clears the core domain and its side of the handshake. ``model_ready``
        and ``result_valid`` are low. The APB side sees a synchronized copy,
        answers every core-bound access with ``apb_pslverr``, and ends a pending

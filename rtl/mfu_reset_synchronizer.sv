@@ -1,0 +1,24 @@
+module mfu_reset_synchronizer (
+  input  logic clk,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic reset_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // test mode hands the reset to its pin so that scan can control it
+  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+
+endmodule

@@ -39,7 +39,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=pivots",
+      "+test=saturation",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=debug +seed=1",
+      "+test=resets +seed=3",
+      "+test=config +seed=1",
+      "+test=telemetry +seed=1",
+      "+test=registers +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mfu_model.py",

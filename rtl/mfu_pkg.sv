@@ -36,4 +36,84 @@ package mfu_pkg;
   // inertia buffer map
   localparam int INERTIA_TAU = 160;
 
+  // constants in the operand formats
+  localparam logic [23:0] ONE14 = 24'h004000;
+  localparam logic [23:0] ONE18 = 24'h040000;
+  localparam logic [23:0] ONE22 = 24'h400000;
+
+  // lane operation streams
+  localparam int STREAMS = 3;
+  localparam int STREAM_COMPOSITE = 0;
+  localparam int STREAM_COLUMN = 1;
+  localparam int STREAM_B = 2;
+
+  // lane groups of the stage A streams; stage B keeps the top lanes
+  localparam int COMPOSITE_LANES = 3;
+  localparam int B_LANES = LANES >= 8 ? 3 : 2;
+  localparam int COLUMN_FIRST = COMPOSITE_LANES;
+  localparam int COLUMN_WIDTH = LANES - COMPOSITE_LANES - B_LANES;
+
+  // stage A scratch words
+  localparam int SCRATCH_U = 176;
+  localparam int SCRATCH_W = 179;
+
+  // accumulations in flight per lane, and operand file words per stage
+  localparam int LANE_CREDITS = 4;
+  localparam int FILE_WORDS = 8;
+  localparam int MAX_SHIFT = 16;
+
+  typedef enum logic [1:0] {
+    COMMAND_TERM = 2'd0,
+    COMMAND_BASE = 2'd1,
+    COMMAND_READ = 2'd2,
+    COMMAND_WRITE = 2'd3
+  } command_kind_t;
+
+  typedef enum logic [2:0] {
+    SOURCE_IMMEDIATE = 3'd0,
+    SOURCE_FILE = 3'd1,
+    SOURCE_TRANSFORM = 3'd2,
+    SOURCE_INERTIA = 3'd3,
+    SOURCE_COLUMN = 3'd4,
+    SOURCE_ONE14 = 3'd5,
+    SOURCE_ONE18 = 3'd6,
+    SOURCE_ONE22 = 3'd7
+  } source_t;
+
+  typedef struct packed {
+    command_kind_t kind;
+    logic [LANES-1:0] lanes;
+    logic clear;
+    logic last;
+    logic subtract;
+    source_t a_source;
+    logic [8:0] a_address;
+    source_t b_source;
+    logic [8:0] b_address;
+    logic [31:0] immediate;
+    logic [4:0] shift;
+    logic write_word;
+    logic write_file;
+    logic [2:0] write_slot;
+    logic relative;
+    logic [8:0] write_address;
+  } lane_command_t;
+
+  // the part of a command that travels down the fetch to the lanes
+  typedef struct packed {
+    logic term;
+    logic [LANES-1:0] lanes;
+    logic clear;
+    logic last;
+    logic subtract;
+    logic b_file;
+    logic [2:0] b_slot;
+    logic [4:0] shift;
+    logic write_word;
+    logic write_file;
+    logic [2:0] write_slot;
+    logic relative;
+    logic [8:0] write_address;
+  } lane_step_t;
+
 endpackage

@@ -1,0 +1,144 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+WORK := build/flow
+RESULTS := $(WORK)/results/sky130hd/mfu/$(FLOW_VARIANT)
+STAMPS := $(WORK)/stamps/$(FLOW_VARIANT)
+
+SLOW_LIBS := build/kit/sky130_fd_sc_hd__ss_100C_1v60.lib build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+FAST_LIBS := build/kit/sky130_fd_sc_hd__ff_n40C_1v95.lib build/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# design.json names the sources; VERILOG_FILES on the command line replaces them
+VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+
+.PHONY: all kit synth floorplan place cts route gds ci-flow signoff early \
+	check-floorplan check-floorplan-fails withdrawn-macro power-sources clean-flow FORCE
+all: gds
+
+# stage inputs
+# A stage reruns when the content of its inputs, or of an earlier stage's inputs, changes.
+INPUTS_kit := scripts/kit_setup.py
+INPUTS_synth := $(STAMPS)/kit.hash design.json $(VERILOG_FILES) flow/mfu.sdc
+INPUTS_floorplan := $(STAMPS)/synth.hash flow/floorplan.py flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
+INPUTS_place := $(STAMPS)/floorplan.hash flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
+INPUTS_cts := $(STAMPS)/place.hash flow/post_cts.tcl
+INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl
+INPUTS_gds := $(STAMPS)/route.hash
+
+$(STAMPS)/synth.hash: $(STAMPS)/kit.hash
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash
+$(STAMPS)/gds.hash: $(STAMPS)/route.hash
+
+# flow/config.mk is arranged by stage, and a stage hashes only its own sections
+SECTIONS := design|sources|kit views|synthesis|floorplan|placement|clock tree and repair|routing
+SECTIONS_synth := design|sources|kit views|synthesis
+SECTIONS_floorplan := floorplan
+SECTIONS_place := placement
+SECTIONS_cts := clock tree and repair
+SECTIONS_route := routing
+config_sections = awk '/^\# ($(SECTIONS))$$/ {keep = ($$0 ~ /^\# ($(1))$$/)} keep' flow/config.mk
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*); echo "$(VERILOG_FILES)"; $(if $(SECTIONS_$*),$(call config_sections,$(SECTIONS_$*));) } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+# kit views
+kit: $(STAMPS)/kit.done
+$(STAMPS)/kit.done: $(STAMPS)/kit.hash
+	python3 scripts/kit_setup.py build/kit
+	touch $@
+
+# synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/kit.done
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# floorplan, macros, pins, taps and grid
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-2_1_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_2_floorplan_macro
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+# placement, global first
+$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+place: $(STAMPS)/place.done
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+gds: $(STAMPS)/gds.done
+$(STAMPS)/gds.done: $(STAMPS)/gds.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# CI: through global placement, then the placed design against its constraints and floorplan
+ci-flow: $(STAMPS)/global_place.done
+	MFU_PLACED=$(RESULTS)/3_3_place_gp.odb MFU_SDC=flow/mfu.sdc \
+		SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" openroad -exit -no_splash -threads $(NUM_CORES) flow/check_placed.tcl \
+		2>&1 | tee $(WORK)/check_placed.log
+	$(CHECK_FLOORPLAN) --config flow/config.mk
+
+early: $(STAMPS)/global_place.done
+	signoff run signoff/mfu.toml --early $(RESULTS)/3_3_place_gp.odb --out $(WORK)/early
+
+PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py \
+	--odb $(PLACED_ODB) --synth $(RESULTS)/1_synth.odb
+
+check-floorplan: $(STAMPS)/global_place.done
+	$(CHECK_FLOORPLAN) --config flow/config.mk
+
+# the floorplan check must refuse a config whose starting utilization is wrong
+check-floorplan-fails: $(STAMPS)/global_place.done
+	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_wrong_utilization.mk 2>&1 | tee $(WORK)/check_floorplan_fails.log
+	grep -q "FAIL CORE_UTILIZATION is 50" $(WORK)/check_floorplan_fails.log
+
+# the withdrawn 512x32 macro has no view in the kit, so synthesis must stop on it
+withdrawn-macro: $(STAMPS)/kit.done
+	rm -rf $(WORK)/stamps/withdrawn $(WORK)/results/sky130hd/mfu/withdrawn $(WORK)/logs/sky130hd/mfu/withdrawn
+	! $(MAKE) --no-print-directory synth FLOW_VARIANT=withdrawn DESIGN_NAME=withdrawn_macro YOSYS_FLAGS= \
+		VERILOG_FILES=tests/cases/withdrawn_macro.v \
+		> $(WORK)/withdrawn.log 2>&1
+	grep "unknown module .sky130_sram_2kbyte_1rw1r_32x512_8" \
+		$(WORK)/logs/sky130hd/mfu/withdrawn/1_1_yosys_canonicalize.log
+	@echo "withdrawn-macro: synthesis stopped on the 512x32 macro as required"
+
+# the feed points at the met5 strap ends follow the outline
+power-sources: $(STAMPS)/floorplan.done
+	openroad -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/mfu.power.toml
+
+signoff: gds
+	signoff run signoff/mfu.toml
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

@@ -1,0 +1,69 @@
+# design
+export DESIGN_NAME = mfu
+export DESIGN_NICKNAME = mfu
+export PLATFORM = sky130hd
+
+MFU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+KIT := $(MFU_ROOT)/build/kit
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+
+# sources
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(MFU_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(MFU_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE = $(MFU_ROOT)/flow/mfu.sdc
+export MFU_SDC = $(SDC_FILE)
+
+# kit views
+export ADDITIONAL_LEFS = $(KIT)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+# synthesis maps at the slow corner, so the platform's typical list is replaced
+override export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 0.625
+# bottom, top, left, right: west and east margins 1.6 times the others keep the die at 1.6:1
+export CORE_MARGIN = 10 10 16 16
+# Timing repair at this step cannot buffer, and the unbuffered reset nets held it for
+# over ten minutes without gain, so only the synthesis buffers are removed here.
+export REMOVE_ABC_BUFFERS = 1
+export MFU_MACRO_STRIP = 40
+export MFU_MACRO_CHANNEL = 60
+export PDN_TCL = $(MFU_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(wildcard $(MFU_ROOT)/flow/scan_replace.tcl)
+
+# placement
+# The placer's routability loop took a quarter of an hour at this size and moved the
+# estimated congestion only from 1.44 to 1.25, so a lower density spreads the spine
+# instead, and the global router judges congestion.
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(MFU_ROOT)/flow/scan_stitch.tcl)
+export PRE_DETAIL_PLACE_TCL = $(MFU_ROOT)/flow/tie_padding.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MFU_ROOT)/flow/tie_padding.tcl
+export POST_CTS_TCL = $(MFU_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL = $(MFU_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl

@@ -1,0 +1,122 @@
+# Sign-off reads this file once for each mode (MFU_MODE func or shift). The flow
+# reads it without MFU_MODE and times the func periods with scan_en and test_mode
+# left free, so that shift paths also get hold repair.
+if {[info exists ::env(MFU_MODE)]} {
+  set mode $::env(MFU_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "mfu.sdc: unknown mode $mode"
+}
+
+if {$mode eq "shift"} {
+  set period {core_clk 50.0 apb_pclk 50.0 tlm_clk 50.0}
+  set setup_uncertainty {core_clk 1.5 apb_pclk 1.5 tlm_clk 1.5}
+} else {
+  set period {core_clk 12.5 apb_pclk 25.0 tlm_clk 16.0}
+  set setup_uncertainty {core_clk 0.375 apb_pclk 0.75 tlm_clk 0.48}
+}
+
+# clocks
+foreach clock {core_clk apb_pclk tlm_clk} {
+  create_clock -name $clock -period [dict get $period $clock] [get_ports $clock]
+  set_clock_uncertainty -setup [dict get $setup_uncertainty $clock] [get_clocks $clock]
+  set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+# test mode
+if {$mode eq "func"} {
+  # functional mode holds scan and the reset bypass off
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode holds scan and the reset bypass off
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+  # shift mode opens every clock gate and shifts
+  set_case_analysis 1 [get_ports scan_en]
+  # shift mode hands the resets to their pins
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -cell_delay -early 0.90 $sram
+set_timing_derate -cell_delay -late 1.10 $sram
+
+# slew limit
+# The macro's Liberty limits address and mask slew to 0.04 ns, which no cell meets
+# at the slow corner. The flow reads a copy without it, and this limit holds at
+# those pins as it does everywhere else.
+set_max_transition 0.5 [current_design]
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+proc port_budget {clock budget inputs outputs} {
+  set reference [at_mean_arrival $clock]
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max $budget [get_ports $inputs]
+    set_input_delay {*}$reference -min 0.0 [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max $budget [get_ports $outputs]
+    set_output_delay {*}$reference -min 0.0 [get_ports $outputs]
+  }
+}
+
+if {$mode eq "shift"} {
+  set budget {model 20.0 result 20.0 apb 20.0 tlm 20.0 other 20.0}
+} else {
+  set budget {model 5.6 result 6.25 apb 10.0 tlm 8.0 other 6.25}
+}
+
+# core_clk: model-in, result-out, chains 0 to 7
+port_budget core_clk [dict get $budget model] {model_valid model_last model_data[*]} {model_ready}
+port_budget core_clk [dict get $budget result] {result_ready} {result_valid result_last result_data[*]}
+set core_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+port_budget core_clk [dict get $budget other] [lsearch -all -inline $core_chains scan_in*] [lsearch -all -inline $core_chains scan_out*]
+
+# apb_pclk: APB3, chain 8
+port_budget apb_pclk [dict get $budget apb] {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {apb_prdata[*] apb_pready apb_pslverr}
+port_budget apb_pclk [dict get $budget other] {scan_in[8]} {scan_out[8]}
+
+# tlm_clk: telemetry pass-through, chain 9
+port_budget tlm_clk [dict get $budget tlm] {tlm_in_valid tlm_in_data[*]} {tlm_out_valid tlm_out_data[*]}
+port_budget tlm_clk [dict get $budget other] {scan_in[9]} {scan_out[9]}
+
+# test controls reach the registers of every clock
+if {$mode eq "flow"} {
+  foreach clock {core_clk apb_pclk tlm_clk} {
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max [dict get $budget other] -add_delay [get_ports {scan_en test_mode}]
+    set_input_delay {*}$reference -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+  }
+}
+
+# asynchronous resets
+foreach reset {core_rst_n apb_presetn tlm_rst_n} {
+  # assertion is asynchronous and release passes a reset synchronizer, so the pin only needs a bound
+  set_max_delay 12.5 -ignore_clock_latency -from [get_ports $reset]
+  # the reset synchronizer takes care of removal at the release
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# core and APB crossings
+# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# the synchronizers and the held data need no hold check across unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# the synchronizers and the held data need no hold check across unrelated clocks
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]

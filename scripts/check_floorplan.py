@@ -1,0 +1,186 @@
+"""Hold the placed design and the flow settings to the floorplan of the specification.
+
+Run in openroad -python:
+    openroad -python -exit scripts/check_floorplan.py --odb PLACED --synth SYNTH --config flow/config.mk
+"""
+
+import argparse
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+UTILIZATION = 46.0
+ASPECT = 1.6
+STRIP_UM = 40.0
+CHANNEL_UM = 60.0
+ROUTING_GRID_UM = 6.9
+GRID_OFFSET_UM = 0.8
+TOP_SIGNAL_LAYER = "met4"
+SUPPLY_LAYER = "met5"
+
+MACROS = {
+    0: ("T0", "north", "MY"),
+    1: ("T1", "north", "R0"),
+    2: ("I0", "north", "MY"),
+    3: ("I1", "north", "R0"),
+    4: ("E0", "south", "R180"),
+    5: ("E1", "south", "MX"),
+    6: ("O0", "south", "R180"),
+    7: ("O1", "south", "MX"),
+}
+
+SIDES = [
+    (r"model_", "north"),
+    (r"result_", "east"),
+    (r"tlm_out_", "east"),
+    (r"tlm_in_", "west"),
+    (r"apb_|core_clk|core_rst_n|tlm_clk|tlm_rst_n|scan_|test_mode", "south"),
+]
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# each database needs its own Tech, which must outlive the design
+techs = []
+
+
+def load(path):
+    techs.append(Tech())
+    design = Design(techs[-1])
+    design.readDb(path)
+    return design, design.getBlock()
+
+
+def area(block):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for inst in block.getInsts() if not inst.getMaster().isFiller())
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True, help="placed database")
+parser.add_argument("--synth", required=True, help="synthesized database, for the starting utilization")
+parser.add_argument("--config", required=True, help="the flow's config.mk")
+args = parser.parse_args()
+
+settings = read_settings(args.config)
+design, block = load(args.odb)
+_, synth = load(args.synth)
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+
+# settings
+check(float(settings.get("CORE_UTILIZATION", "0")) == UTILIZATION,
+      f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION:g}")
+check(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER,
+      f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_SIGNAL_LAYER}")
+check(float(settings.get("MFU_MACRO_STRIP", "0")) == STRIP_UM, "MFU_MACRO_STRIP differs from 40 um")
+check(float(settings.get("MFU_MACRO_CHANNEL", "0")) == CHANNEL_UM, "MFU_MACRO_CHANNEL differs from 60 um")
+
+# outline and starting utilization
+utilization = 100.0 * area(synth) / core.area()
+check(abs(utilization - UTILIZATION) <= 0.5, f"starting utilization {utilization:.2f}%, not {UTILIZATION:g}%")
+aspect = die.dx() / die.dy()
+check(abs(aspect - ASPECT) <= 0.01 * ASPECT, f"die aspect {aspect:.4f}, not {ASPECT}")
+margins = [float(value) for value in settings.get("CORE_MARGIN", "0 0 0 0").split()]
+check(len(margins) == 4 and margins[2] == margins[3] == ASPECT * margins[0] == ASPECT * margins[1],
+      f"CORE_MARGIN {margins} does not give west and east margins of 1.6 times north and south")
+row = block.getRows()[0].getSite().getHeight()
+measured = [core.yMin() - die.yMin(), die.yMax() - core.yMax(), core.xMin() - die.xMin(), die.xMax() - core.xMax()]
+if len(margins) == 4:
+    check(all(0 <= value - round(margin * dbu) < row for value, margin in zip(measured, margins)),
+          f"margins {[value / dbu for value in measured]} um are not CORE_MARGIN {margins} within a row")
+
+# macros
+strip = round(STRIP_UM * dbu)
+channel = round(CHANNEL_UM * dbu)
+site = block.getRows()[0].getSite().getWidth()
+placed = {}
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        continue
+    indices = re.findall(r"\[(\d+)\\?\]", inst.getName())
+    index = int(indices[-1]) if indices else None
+    check(index in MACROS, f"macro {inst.getName()} has no index 0 to 7")
+    if index in MACROS:
+        placed[index] = inst
+check(sorted(placed) == list(MACROS), f"macro indices {sorted(placed)}, not 0 to 7")
+
+for index, inst in placed.items():
+    name, row, orient = MACROS[index]
+    box = inst.getBBox()
+    check(inst.getOrient() == orient, f"{name} is {inst.getOrient()}, not {orient}")
+    if row == "north":
+        check(core.yMax() - box.yMax() >= strip, f"{name} leaves less than 40 um to the north core edge")
+    else:
+        check(box.yMin() - core.yMin() >= strip, f"{name} leaves less than 40 um to the south core edge")
+    offset = (box.yMax() - round(GRID_OFFSET_UM * dbu)) % round(ROUTING_GRID_UM * dbu)
+    check(offset == 0, f"{name} top edge is {offset / dbu:g} um off the 6.9 um grid line plus 0.8 um")
+
+if sorted(placed) == list(MACROS):
+    for row in [(0, 1, 2, 3), (4, 5, 6, 7)]:
+        boxes = [placed[index].getBBox() for index in row]
+        names = [MACROS[index][0] for index in row]
+        check(all(boxes[number].xMax() <= boxes[number + 1].xMin() for number in range(3)),
+              f"{' '.join(names)} are not in order west to east")
+        check(abs(boxes[0].xMin() - core.xMin() - strip) < site, f"{names[0]} is not 40 um from the west core edge")
+        check(abs(core.xMax() - boxes[3].xMax() - strip) < site, f"{names[3]} is not 40 um from the east core edge")
+        for west_macro, east_macro in [(0, 1), (2, 3)]:
+            first = boxes[west_macro]
+            second = boxes[east_macro]
+            pair = f"{names[west_macro]} and {names[east_macro]}"
+            check(abs(second.xMin() - first.xMax() - channel) < site, f"{pair} are not 60 um apart")
+            covered = [blockage for blockage in block.getBlockages()
+                       if blockage.isSoft()
+                       and blockage.getBBox().xMin() <= first.xMax()
+                       and blockage.getBBox().xMax() >= second.xMin()
+                       and blockage.getBBox().yMin() <= first.yMin()
+                       and blockage.getBBox().yMax() >= first.yMax()]
+            check(covered, f"the channel between {pair} has no soft placement blockage")
+
+# pins
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        check(boxes and all(box.getTechLayer().getName() == SUPPLY_LAYER for box in boxes),
+              f"supply pin {name} is not on {SUPPLY_LAYER}")
+        continue
+    check(boxes, f"port {name} is not placed")
+    side = next((edge for pattern, edge in SIDES if re.match(pattern, name)), None)
+    check(side is not None, f"port {name} has no side in the specification")
+    for box in boxes:
+        layer = box.getTechLayer()
+        check(layer.getRoutingLevel() <= block.getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel(),
+              f"port {name} is on {layer.getName()}, above {TOP_SIGNAL_LAYER}")
+        found = {
+            "north": box.yMax() == die.yMax(),
+            "south": box.yMin() == die.yMin(),
+            "west": box.xMin() == die.xMin(),
+            "east": box.xMax() == die.xMax(),
+        }
+        if side:
+            check(found[side], f"port {name} is not on the {side} edge")
+
+for failure in failures:
+    print(f"FAIL {failure}")
+print(f"check_floorplan: starting utilization {utilization:.2f}%, die {die.dx() / dbu:.1f} x "
+      f"{die.dy() / dbu:.1f} um (aspect {aspect:.4f}), {len(placed)} macros, "
+      f"{len(failures)} failures")
+sys.exit(1 if failures else 0)

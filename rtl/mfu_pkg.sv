@@ -1,6 +1,6 @@
 package mfu_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   localparam int MAX_JOINTS = 16;
   localparam int VALUE_BITS = 24;

@@ -259,7 +259,10 @@ apply. One that reaches beat ``12 n`` without
 and SATURATION do not drop the frame: its accelerations are sent as computed.
 
 Every model frame is answered by exactly one result frame, and result frames
-leave in the order that the model frames arrived.
+leave in the order that the model frames arrived. A core reset loses every
+frame of which a beat had moved before ``core_rst_n`` fell, answered or not.
+Frames offered after the reset's release are answered in full. The loader
+keeps the low 24 bits of each value.
 
 Timing of the links
 -------------------
@@ -283,7 +286,9 @@ one wait state. A write to a read-only register is ignored and ends without
 error. Unused bits read as 0, and the counters wrap at 2\ :sup:`32`. A core-bound access crosses to the
 core by the handshake and waits for its acknowledge. While the core is in
 reset a core-bound access ends at once with ``apb_pslverr``, and one that is
-pending ends the same way. An unmapped address ends with ``apb_pslverr``.
+pending ends the same way, unless its acknowledge was already crossing when
+the reset came. Such an access ends no later than it would have without the
+reset, without error, and a read returns the data from before the reset. An unmapped address ends with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +319,8 @@ pending ends the same way. An unmapped address ends with ``apb_pslverr``.
      -
      - bit 0 core in reset, bit 1 busy, bit 2 saturation, bit 3 pivot,
        bit 4 frame error, bit 5 configuration pending. Bits 1 to 4 are the OR
-       of the buffers' flags, as synchronized levels
+       of the buffers' flags, as synchronized levels. A buffer's flags clear
+       when stage A takes the buffer again
    * - 0x00C
      - STICKY
      - RW1C

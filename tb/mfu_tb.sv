@@ -737,8 +737,9 @@ module mfu_tb;
           end
           if ((data & mask) != (expected & mask)) begin
             if (mismatches == 0)
-              first = $sformatf("macro %0d word %0d reads %08h, leaf joint %0d of %s gives %06h", item < 10 ? low_macro :
-                                high_macro, word, data, joint, frame_name(frame), expected[23:0]);
+              first = $sformatf("macro %0d word %0d reads %08h, leaf joint %0d of %s gives %06h",
+                                item < 10 ? low_macro : high_macro, word, data, joint, frame_name(frame),
+                                expected[23:0]);
             mismatches++;
           end
         end
@@ -787,7 +788,8 @@ module mfu_tb;
         compare_input_buffer(1, frame_b, mismatches, first);
     end
     if (mismatches != 0)
-      fail($sformatf("%0d words of the %s buffer of %s differ, first: %s", mismatches, kind, frame_name(frame_b), first));
+      fail($sformatf("%0d words of the %s buffer of %s differ, first: %s", mismatches, kind, frame_name(frame_b),
+                     first));
   endtask
 
   // resets
@@ -908,18 +910,18 @@ module mfu_tb;
 
   task automatic test_workload();
     int repeats;
-    int models;
     int count;
     real average;
     real allowed;
     logic [31:0] data;
     real start_ns;
+    longint shortest;
+    longint longest;
 
     load_case("workload", case_first, case_frames);
     sink_mode = READY_HIGH;
     source_gap_percent = 0;
     repeats = (12 + case_frames - 1) / case_frames;
-    models = repeats * case_frames;
     for (int round = 0; round < repeats; round++)
       for (int frame = case_first; frame < case_first + case_frames; frame++)
         queue_frame(frame);
@@ -936,6 +938,15 @@ module mfu_tb;
     if (count < 10)
       give_up($sformatf("%0d result frames are too few to measure model_cycles", count));
     average = real'(result_last_cycles[count - 1] - result_last_cycles[1]) / real'(count - 2);
+    shortest = result_last_cycles[count - 1];
+    longest = 0;
+    for (int model = 2; model < count; model++) begin
+      longint interval;
+      interval = result_last_cycles[model] - result_last_cycles[model - 1];
+      shortest = interval < shortest ? interval : shortest;
+      longest = interval > longest ? interval : longest;
+    end
+    $display("workload: %0d models, steady intervals %0d to %0d cycles", count, shortest, longest);
     allowed = 200.0 + 9600.0 / real'(lanes);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE fetch_cycles %0d", max_fetch_cycles);
@@ -960,7 +971,8 @@ module mfu_tb;
       queue_frame(frame);
       flags = flags | frame_flags(frame);
     end
-    $display("random: %0d frames, valid gaps %0d%%, ready gaps %0d%%", case_frames, source_gap_percent, sink_gap_percent);
+    $display("random: %0d frames, valid gaps %0d%%, ready gaps %0d%%", case_frames, source_gap_percent,
+             sink_gap_percent);
 
     traffic_done = 0;
     status_seen = '0;
@@ -1096,15 +1108,15 @@ module mfu_tb;
     test_flags("malformed");
   endtask
 
-  // a core-bound write with core_rst_n asserted offset ns after its setup phase
+  // a core-bound access with core_rst_n asserted offset ns after its setup phase
   longint reset_apb_cycle = 0;
   longint access_start_cycle = 0;
 
-  task automatic access_with_core_reset(input logic [11:0] address, input logic [31:0] data, input real offset,
-                                        input int small_frame, output bit pending, output bit error, output int edges,
+  task automatic access_with_core_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                        input real offset, input int small_frame, output bit pending, output int edges,
                                         output int length);
     fork
-      apb_access(1, address, data, 0);
+      apb_access(write, address, data, 0);
       begin
         @(posedge apb_psel);
         access_start_cycle = apb_cycle;
@@ -1122,52 +1134,63 @@ module mfu_tb;
     edges = int'(apb_reply_cycle + 1 - reset_apb_cycle);
     length = int'(apb_reply_cycle - access_start_cycle);
     pending = edges > 0;
-    error = apb_reply_error;
   endtask
 
-  // the same write without a reset, for its length in APB cycles
-  task automatic access_length(input logic [11:0] address, input logic [31:0] data, output int length);
+  // the same access without a reset, for its length in APB cycles
+  task automatic access_length(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               output int length);
     fork
-      write_register(address, data);
+      apb_access(write, address, data, 0);
       begin
         @(posedge apb_psel);
         access_start_cycle = apb_cycle;
       end
     join
     length = int'(apb_reply_cycle - access_start_cycle);
+    if (apb_reply_error || (!write && apb_reply_data != data))
+      fail($sformatf("access to 0x%03h gives %08h, pslverr %b, expected %08h", address, apb_reply_data,
+                     apb_reply_error, data));
   endtask
 
-  // core_rst_n at every core cycle of a core-bound write, then the access after the reset
-  task automatic sweep_core_reset(input logic [11:0] address, input logic [31:0] data, input int small_frame,
-                                  input int known_macro, input int known_word);
+  // core_rst_n at every core cycle of a core-bound access, then the access after the reset
+  task automatic sweep_core_reset(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                  input int small_frame, input int known_macro, input int known_word);
     int steps;
     int errors;
     bit pending;
-    bit error;
     int edges;
     int length;
     int normal_length;
+    logic [31:0] data;
     logic [31:0] known;
     logic [31:0] value;
 
     debug_read(known_macro, known_word, known);
-    access_length(address, data, normal_length);
+    data = write ? write_data : results_since_reset;
+    access_length(write, address, data, normal_length);
     steps = 2 * normal_length + 4;
     errors = 0;
     for (int step = 0; step <= steps; step++) begin
-      // a write that ends normally cannot end later because of a reset
-      access_length(address, data, normal_length);
-      access_with_core_reset(address, data, real'(step) * core_period + 0.4, small_frame, pending, error, edges,
+      data = write ? write_data : results_since_reset;
+      access_length(write, address, data, normal_length);
+      if (!write)
+        check_register(DEBUG_DATA_REGISTER, known, '1, "DEBUG_DATA");
+      access_with_core_reset(write, address, data, real'(step) * core_period + 0.4, small_frame, pending, edges,
                              length);
-      if (pending && !error && length > normal_length)
-        fail($sformatf("a write of 0x%03h pending at core reset ended without pslverr after %0d APB cycles, %0d without reset",
-                       address, length, normal_length));
+
+      // an access that ends normally ends no later because of a reset, with the data from before it
+      if (pending && !apb_reply_error && length > normal_length + 1)
+        fail($sformatf("an access to 0x%03h pending at core reset ended without pslverr after %0d APB cycles, %0d %s",
+                       address, length, normal_length, "without reset"));
+      if (pending && !apb_reply_error && !write && apb_reply_data != data)
+        fail($sformatf("a read of 0x%03h pending at core reset ended without pslverr with %08h, expected %08h",
+                       address, apb_reply_data, data));
       if (pending && edges > 8)
-        fail($sformatf("a write of 0x%03h pending at core reset ended %0d APB edges later", address, edges));
-      if (pending && error)
+        fail($sformatf("an access to 0x%03h pending at core reset ended %0d APB edges later", address, edges));
+      if (pending && apb_reply_error)
         errors++;
-      if (step == 0 && !(pending && error))
-        fail($sformatf("a write of 0x%03h cut by core reset at its setup phase ended without pslverr", address));
+      if (step == 0 && !(pending && apb_reply_error))
+        fail($sformatf("an access to 0x%03h cut by core reset at its setup phase ended without pslverr", address));
 
       wait_core_configured();
       check_register(DEBUG_DATA_REGISTER, 32'h0, '1, "DEBUG_DATA after core reset");
@@ -1177,7 +1200,7 @@ module mfu_tb;
         fail($sformatf("debug read after core reset gives %08h, expected %08h", value, known));
       wait_results();
     end
-    $display("core reset over a write of 0x%03h: %0d of %0d steps ended with pslverr", address, errors, steps + 1);
+    $display("core reset over an access to 0x%03h: %0d of %0d steps ended with pslverr", address, errors, steps + 1);
     check_counters();
   endtask
 
@@ -1202,7 +1225,8 @@ module mfu_tb;
     read_register(DEBUG_ADDRESS_REGISTER, data);
     $display("debug: banks of %s and %s read, %0d failures", frame_name(frame_a), frame_name(frame_b), failures);
 
-    sweep_core_reset(DEBUG_ADDRESS_REGISTER, {21'b0, 3'd1, 8'd250}, small_frame, 1, 250);
+    sweep_core_reset(1, DEBUG_ADDRESS_REGISTER, {21'b0, 3'd1, 8'd250}, small_frame, 1, 250);
+    sweep_core_reset(0, MODEL_COUNT_REGISTER, '0, small_frame, 1, 250);
     sink_mode = READY_RANDOM;
     sink_gap_percent = 20;
     queue_frame(frame_a);
@@ -1317,6 +1341,69 @@ module mfu_tb;
     $display("APB reset over a debug read: %0d steps", steps + 1);
   endtask
 
+  // test_mode hands each reset straight to its pin, released before test_mode falls
+  task automatic check_test_mode(input int small_frame);
+    int waited;
+
+    // core_rst_n clears a result beat held at the port
+    sink_mode = READY_LOW;
+    queue_frame(small_frame);
+    waited = 0;
+    while (!result_valid && waited < PROGRESS_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!result_valid)
+      give_up("no result beat offered before the test-mode reset");
+    #(off_edge(core_period));
+    test_mode = 1;
+    core_reset_begin();
+    #(CORE_RESET_NS);
+    if (result_valid || model_ready)
+      fail($sformatf("core_rst_n in test mode left result_valid %b model_ready %b", result_valid, model_ready));
+    core_rst_n = 1;
+    wait_core_cycles(4);
+    #(off_edge(core_period));
+    test_mode = 0;
+    sink_mode = READY_HIGH;
+    wait_core_configured();
+
+    // apb_presetn returns CONTROL to its default
+    write_register(CONTROL_REGISTER, 32'h0);
+    #(off_edge(apb_period));
+    test_mode = 1;
+    apb_reset_pulse(APB_RESET_NS);
+    repeat (4)
+      @(posedge apb_pclk);
+    #(off_edge(apb_period));
+    test_mode = 0;
+    wait_core_configured();
+    check_register(CONTROL_REGISTER, 32'h1, '1, "CONTROL after APB reset in test mode");
+
+    // tlm_rst_n clears the valid bits at once
+    tlm_valid_percent = 100;
+    repeat (4)
+      @(posedge tlm_clk);
+    @(negedge tlm_clk);
+    tlm_checks_on = 0;
+    test_mode = 1;
+    tlm_rst_n = 0;
+    #(1.0);
+    if (tlm_out_valid)
+      fail("tlm_rst_n in test mode left tlm_out_valid high");
+    #(TLM_RESET_NS);
+    tlm_rst_n = 1;
+    repeat (4)
+      @(negedge tlm_clk);
+    test_mode = 0;
+    repeat (4)
+      @(negedge tlm_clk);
+    tlm_checks_on = 1;
+    tlm_valid_percent = 60;
+    wait_results();
+    check_counters();
+  endtask
+
   task automatic test_resets();
     int small_frame;
     int frame_a;
@@ -1413,7 +1500,8 @@ module mfu_tb;
 
     // resets in each cycle of transfers between the clocks
     sweep_apb_reset(1, 250);
-    sweep_core_reset(CONTROL_REGISTER, 32'h1, small_frame, 1, 250);
+    sweep_core_reset(1, CONTROL_REGISTER, 32'h1, small_frame, 1, 250);
+    check_test_mode(small_frame);
     queue_frames(next, 2);
     wait_results();
     check_counters();
@@ -1598,6 +1686,8 @@ module mfu_tb;
     check_register(CONTROL_REGISTER, 32'h1, 32'h1, "CONTROL");
     write_register(DEBUG_ADDRESS_REGISTER, 32'h5a3);
     check_register(DEBUG_ADDRESS_REGISTER, 32'h5a3, 32'h7ff, "DEBUG_ADDRESS");
+    write_register(DEBUG_ADDRESS_REGISTER, 32'h25c);
+    check_register(DEBUG_ADDRESS_REGISTER, 32'h25c, 32'h7ff, "DEBUG_ADDRESS");
 
     // core-bound accesses during core reset end at once with pslverr
     core_reset_begin();

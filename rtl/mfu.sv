@@ -142,7 +142,8 @@ module mfu
   logic [STREAMS-1:0][31:0]       a_out;
   logic [STREAMS-1:0][23:0]       b_out;
   logic [STREAMS-1:0][23:0]       a_lane;
-  logic [STREAMS-1:0]             step_valid;
+  logic [STREAMS-1:0]             step_next_valid;
+  lane_step_t [STREAMS-1:0]       step_next;
   lane_step_t [STREAMS-1:0]       step;
   logic [LANES-1:0]               write_request;
   logic [LANES-1:0][1:0]          write_stream;
@@ -440,7 +441,8 @@ module mfu
     .b_select(b_select),
     .b_value(b_value),
     .b_word(b_word),
-    .step_valid(step_valid),
+    .step_next_valid(step_next_valid),
+    .step_next(step_next),
     .step(step),
     .read_valid(read_valid),
     .write_request(write_request),
@@ -499,7 +501,8 @@ module mfu
       .clk(core_clk),
       .reset_n(core_reset_n),
       .test_enable(scan_en),
-      .step_valid(step_valid),
+      .step_next_valid(step_next_valid),
+      .step_next(step_next),
       .step(step),
       .a_word(a_lane),
       .b_word(b_out),

@@ -83,6 +83,7 @@ module mfu_column_builder
   logic [3:0]              capture_index;
   logic                    take;
   logic                    issued;
+  logic                    quiet;
   logic [4:0]              capture_issued;
   logic [1:0]              axis;
   logic [2:0]              term;
@@ -104,6 +105,8 @@ module mfu_column_builder
     for (int m = 0; m < WIDTH; m++) begin
       if (phase == PHASE_NEXT_LEVEL) begin
         walking_next[m] = active[m] && position[m] == level - 5'd1;
+      end else begin
+        walking_next[m] = active[m] && (walking[m] ? 5'(level_parent) : position[m]) == level - 5'd1;
       end
     end
   end
@@ -277,6 +280,10 @@ module mfu_column_builder
   assign take = next_valid && (!command_valid || command_ready);
   assign issued = command_valid && command_ready;
 
+  // every accumulation taken so far has retired; only a clear in the command register can be
+  // one that the lane array does not count yet
+  assign quiet = stream_idle && !(command_valid && command.kind == COMMAND_TERM && command.clear);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       command <= '0;
@@ -324,7 +331,7 @@ module mfu_column_builder
           end
         end
         PHASE_BATCH_WAIT: begin
-          if (stream_idle && !command_valid) begin
+          if (quiet) begin
             phase <= PHASE_BATCH_BASE;
             k <= '0;
             if (progress == 5'd1) begin
@@ -390,7 +397,14 @@ module mfu_column_builder
                 position[m] <= 5'(level_parent);
               end
             end
-            phase <= PHASE_NEXT_LEVEL;
+            k <= '0;
+            if (level == 5'd1 || level - 5'd1 >= bottom) begin
+              phase <= PHASE_NEXT_LEVEL;
+            end else begin
+              // the next level has no new column, so its walk can start at once
+              level <= level - 5'd1;
+              phase <= parents[level - 5'd2] != 4'd0 && walking_next != '0 ? PHASE_LEVEL : PHASE_LEVEL_CHECK;
+            end
           end
         end
         PHASE_NEXT_LEVEL: begin
@@ -412,7 +426,7 @@ module mfu_column_builder
           end
         end
         PHASE_FINISH: begin
-          if (stream_idle && !command_valid) begin
+          if (quiet) begin
             done <= 1'b1;
             phase <= PHASE_IDLE;
           end

@@ -125,6 +125,7 @@ module mfu_inertia_accumulator
   logic              phase_end;
   logic              take;
   logic              issued;
+  logic              quiet;
   logic [4:0]        capture_issued;
 
   // tree of the current model, kept in registers while stage A works on it
@@ -442,6 +443,11 @@ module mfu_inertia_accumulator
   assign take = next_valid && stage_state == STAGE_RUN && errors == 3'd0 && (!command_valid || command_ready);
   assign issued = command_valid && command_ready;
 
+  // every word write taken so far has landed; only a clear in the command register can be one
+  // that the lane array does not count yet
+  assign quiet = stream_word_idle
+                 && !(command_valid && command.kind == COMMAND_TERM && command.clear && command.write_word);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       command <= '0;
@@ -481,7 +487,7 @@ module mfu_inertia_accumulator
           end
         end
         PHASE_SETTLE: begin
-          if (stream_word_idle && !command_valid) begin
+          if (quiet) begin
             progress <= joint;
             if (joint == 5'd1) begin
               phase <= PHASE_END;
@@ -492,18 +498,18 @@ module mfu_inertia_accumulator
           end
         end
         PHASE_WAIT_LOAD: begin
-          if (stream_word_idle && !command_valid) begin
+          if (quiet) begin
             progress <= joint + 5'd1;
             phase <= PHASE_U;
           end
         end
         PHASE_WAIT_UW: begin
-          if (stream_word_idle && !command_valid) begin
+          if (quiet) begin
             phase <= PHASE_H_PARENT;
           end
         end
         PHASE_END: begin
-          if (stream_word_idle && !command_valid) begin
+          if (quiet) begin
             progress <= 5'd1;
             phase <= PHASE_DONE;
           end

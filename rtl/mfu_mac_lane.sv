@@ -6,7 +6,8 @@ module mfu_mac_lane
   input  logic                      clk,
   input  logic                      reset_n,
   input  logic                      test_enable,
-  input  logic [STREAMS-1:0]        step_valid,
+  input  logic [STREAMS-1:0]        step_next_valid,
+  input  lane_step_t [STREAMS-1:0]  step_next,
   input  lane_step_t [STREAMS-1:0]  step,
   input  logic [STREAMS-1:0][23:0]  a_word,
   input  logic [STREAMS-1:0][23:0]  b_word,
@@ -59,11 +60,33 @@ module mfu_mac_lane
     return {carry, sum};
   endfunction
 
+  // carry-lookahead sum, written out so that synthesis does not fall back to a ripple adder
+  function automatic logic [47:0] prefix_add(input logic [47:0] x, input logic [47:0] y,
+                                             input logic carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    logic [47:0] half_sum;
+    half_sum = x ^ y;
+    generate_bits = x & y;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int bit_index = 47; bit_index >= distance; bit_index--) begin
+        generate_bits[bit_index] = generate_bits[bit_index]
+                                   | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[46:0], carry_in};
+  endfunction
+
   logic                       lane_clk;
   logic                       lane_enable;
 
   // stream selection
   logic [STREAMS-1:0]         term_hit;
+  logic [1:0]                 next_stream;
+  logic [2:0]                 next_slot;
   logic                       term_any;
   logic [1:0]                 term_stream;
   lane_step_t                 selected;
@@ -106,6 +129,7 @@ module mfu_mac_lane
   logic [ROW_BITS-1:0]        level6 [3];
   logic [ROW_BITS-1:0]        level7 [2];
   logic [ROW_BITS-1:0]        product_sum;
+  logic [47:0]                product_wide;
   logic [39:0]                term2;
   logic                       valid2;
   logic                       clear2;
@@ -117,14 +141,14 @@ module mfu_mac_lane
   logic [39:0]                accumulator;
   logic [39:0]                accumulator_base;
   logic [39:0]                addend;
+  logic [47:0]                accumulated;
   logic                       done3;
   destination_t               destination3;
 
   // W1
   logic [40:0]                doubled;
   logic [40:0]                shifted;
-  logic [40:0]                rounded_wide;
-  logic [39:0]                rounded;
+  logic [47:0]                incremented;
   logic                       in_range;
   result_t                    result_in;
 
@@ -137,24 +161,33 @@ module mfu_mac_lane
   logic                       head_valid;
   logic                       head_stage;
 
-  // stream whose command names this lane
+  // stream whose command names this lane, and its file slot, decoded a cycle ahead from the
+  // steps that the fetch loads next
   always_comb begin
     term_hit = '0;
     base_hit = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      term_hit[s] = step_valid[s] && step[s].term && step[s].lanes[INDEX];
-      base_hit[s] = step_valid[s] && !step[s].term && step[s].lanes[INDEX];
+      term_hit[s] = step_next_valid[s] && step_next[s].term && step_next[s].lanes[INDEX];
+      base_hit[s] = step_next_valid[s] && !step_next[s].term && step_next[s].lanes[INDEX];
     end
-  end
-
-  assign term_any = |term_hit;
-
-  always_comb begin
-    term_stream = 2'd0;
+    next_stream = 2'd0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
       if (term_hit[s]) begin
-        term_stream = 2'(s);
+        next_stream = 2'(s);
       end
+    end
+    next_slot = step_next[next_stream].b_slot + offset[next_stream == 2'(STREAM_B)];
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      term_any <= 1'b0;
+      term_stream <= 2'd0;
+      read_slot <= 3'd0;
+    end else begin
+      term_any <= |term_hit;
+      term_stream <= next_stream;
+      read_slot <= next_slot;
     end
   end
 
@@ -179,11 +212,11 @@ module mfu_mac_lane
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         if (base_hit[s]) begin
-          if (step[s].relative) begin
-            offset[s == STREAM_B] <= offset[s == STREAM_B] + step[s].write_slot;
+          if (step_next[s].relative) begin
+            offset[s == STREAM_B] <= offset[s == STREAM_B] + step_next[s].write_slot;
           end else begin
-            offset[s == STREAM_B] <= step[s].write_slot;
-            base[s == STREAM_B] <= step[s].write_address;
+            offset[s == STREAM_B] <= step_next[s].write_slot;
+            base[s == STREAM_B] <= step_next[s].write_address;
           end
         end
       end
@@ -191,7 +224,6 @@ module mfu_mac_lane
   end
 
   // L0: operand registers
-  assign read_slot = selected.b_slot + offset[selected_stage];
 
   always_comb begin
     destination_in.shift = selected.shift;
@@ -289,7 +321,8 @@ module mfu_mac_lane
     {level7[1], level7[0]} = compress(level6[0], level6[1], level6[2]);
   end
 
-  assign product_sum = level7[0] + level7[1];
+  assign product_wide = prefix_add({4'd0, level7[0]}, {4'd0, level7[1]}, 1'b0);
+  assign product_sum = product_wide[ROW_BITS-1:0];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -310,10 +343,11 @@ module mfu_mac_lane
   // L3: accumulate
   assign accumulator_base = clear2 ? 40'd0 : accumulator;
   assign addend = subtract2 ? ~term2 : term2;
+  assign accumulated = prefix_add({8'd0, accumulator_base}, {8'd0, addend}, subtract2);
 
   always_ff @(posedge lane_clk) begin
     if (valid2) begin
-      accumulator <= accumulator_base + addend + {39'd0, subtract2};
+      accumulator <= accumulated[39:0];
     end
     if (valid2 && clear2) begin
       destination3 <= destination2;
@@ -328,12 +362,13 @@ module mfu_mac_lane
     end
   end
 
-  // W1: shift, round and saturate
+  // W1: shift, round and saturate; the sum rounded at shift s is (t + 1) / 2 for t = 2 acc / 2^s,
+  // which fits 24 bits exactly when t lies in [-2^24 - 1, 2^24 - 2], so the range check runs
+  // beside the increment
   assign doubled = {accumulator, 1'b0};
   assign shifted = $signed(doubled) >>> destination3.shift;
-  assign rounded_wide = shifted + 41'd1;
-  assign rounded = rounded_wide[40:1];
-  assign in_range = rounded[39:23] == {17{rounded[23]}};
+  assign incremented = prefix_add({23'd0, shifted[24:0]}, 48'd0, 1'b1);
+  assign in_range = $signed(shifted) >= -41'sd16777217 && $signed(shifted) <= 41'sd16777214;
 
   always_comb begin
     result_in.word = destination3.word;
@@ -342,13 +377,13 @@ module mfu_mac_lane
     result_in.address = destination3.address;
     result_in.stream = destination3.stream;
     if (destination3.shift > 5'(MAX_SHIFT)) begin
-      result_in.value = accumulator[39] ? 24'h800000 : 24'h7FFFFF;
+      result_in.value = shifted[40] ? 24'h800000 : 24'h7FFFFF;
       result_in.saturated = 1'b1;
     end else if (in_range) begin
-      result_in.value = rounded[23:0];
+      result_in.value = incremented[24:1];
       result_in.saturated = 1'b0;
     end else begin
-      result_in.value = rounded[39] ? 24'h800000 : 24'h7FFFFF;
+      result_in.value = shifted[40] ? 24'h800000 : 24'h7FFFFF;
       result_in.saturated = 1'b1;
     end
   end

@@ -20,7 +20,8 @@ module mfu_operand_fetch
   output logic [STREAMS-1:0][23:0]       b_value,
   output logic [STREAMS-1:0]             b_word,
   // lane steps at edge 3, with the crossbar words
-  output logic [STREAMS-1:0]             step_valid,
+  output logic [STREAMS-1:0]             step_next_valid,
+  output lane_step_t [STREAMS-1:0]       step_next,
   output lane_step_t [STREAMS-1:0]       step,
   output logic [STREAMS-1:0]             read_valid,
   // write-backs
@@ -106,6 +107,7 @@ module mfu_operand_fetch
   logic [2:0]                     debug_stage;
   logic [MACROS-1:0]              debug_one_hot;
   logic [3:0]                     debug_count;
+  logic                           checking;
 
   // ports that each stream's command needs
   always_comb begin
@@ -193,6 +195,21 @@ module mfu_operand_fetch
   assign load_macro = {1'b0, load_bank, load_buffer};
   assign load_ready = !debug_take[load_macro];
 
+  // the loader's macro is never one that a stream reads, so its write cannot be lost
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && load_valid && load_ready) begin
+      assert (!stream_take[load_macro] && !write_take[load_macro]);
+    end
+  end
+
   // address registers of the macros
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -241,6 +258,14 @@ module mfu_operand_fetch
     end
   end
 
+  // the steps that load at the next edge, for the lanes to decode a cycle ahead
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      step_next_valid[s] = stage3[s].valid && (stage3[s].step.term || !stage3[s].read);
+      step_next[s] = stage3[s].step;
+    end
+  end
+
   // stream pipeline: edge 0 with the address registers, edge 1 with the macro latch, edge 2
   // with the read-data registers, edge 3 with the crossbar registers
   always_comb begin
@@ -274,7 +299,6 @@ module mfu_operand_fetch
       stage1 <= '0;
       stage2 <= '0;
       stage3 <= '0;
-      step_valid <= '0;
       step <= '0;
       read_valid <= '0;
       a_select <= '0;
@@ -305,8 +329,7 @@ module mfu_operand_fetch
         a_immediate[s] <= stage2[s].a_immediate;
         b_value[s] <= stage2[s].b_value;
 
-        step_valid[s] <= stage3[s].valid && (stage3[s].step.term || !stage3[s].read);
-        step[s] <= stage3[s].step;
+        step[s] <= step_next[s];
         read_valid[s] <= stage3[s].valid && stage3[s].read;
       end
     end

@@ -87,8 +87,8 @@ The check of the same run passed at every lane count: 28 of 28 column images exa
 and random trees of 1, 2, 5, 12, 15 and 16 joints and on the four benchmark robots.
 
 The budget is met at 6 and 7 lanes and missed at 8 lanes by 4 cycles, at 9 lanes by 83 and at
-10 lanes by 190. From 8 lanes up the interval is set by stage B, whose schedule in the model
-does not gain from more lanes.
+10 lanes by 190, so the command exits with status 1. From 8 lanes up the interval is set by
+stage B, whose schedule in the model does not gain from more lanes.
 
 Where the time goes
 -------------------
@@ -97,18 +97,21 @@ Stage A is limited by its command issue, one command per cycle and stream. A com
 takes 69 commands on three lanes and the eleven steps of the chain follow one another, so the
 composite pass takes about 1,000 cycles at any lane count. The column walks take 24 commands per
 level for all the columns of a batch, so their time falls with the number of column lanes. No
-port is busy for more than 60% of the cycles, and the transform port, which the plan expected to
-limit stage A, is busy about a third of the time, because every transform word is read once
-per step and then reused from the stage's own copy.
+port is busy for more than 60% of the cycles. The transform port is busy about a third of the
+time, because every transform word is read once per step and then reused from the stage's own
+copy.
 
 Stage B is limited by the second column macro, which holds the whole mass matrix: every update
 of ``H[i][j]`` reads and writes a word there, about 750 accesses for the chain, and the pivot
 recurrence adds about 20 cycles per pivot that the model's schedule does not hide (reading the
 pivot, the reciprocal, and the first update of the next pivot).
 
-The stage A RTL, measured with stage B stubbed out, takes 1,735 cycles at 6 lanes, 1,437 at 7
-and 8 lanes and 1,136 at 10 lanes for one chain model, 35 to 90 cycles more than the model,
-spent in control cycles between phases that the model does not count.
+The RTL was simulated with the same chain model streamed back to back, eight frames, and every
+result word matched ``model/mfu_model.py``. Its steady-state intervals are 1,772 cycles at 6
+lanes, 1,541 at 7, 1,466 at 8 and 1,450 at 10. Stage A sets the figure at 6 and 8 lanes, about
+60 to 130 cycles above the model because of control cycles between phases that the model does
+not count, and stage B sets it at 7 and 10 lanes with a schedule of its own. The budget is met at
+6 and 7 lanes and missed at 8 and 10.
 
 Not covered
 -----------

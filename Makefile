@@ -27,7 +27,7 @@ all: gds
 INPUTS_kit := scripts/kit_setup.py
 INPUTS_synth := $(STAMPS)/kit.hash design.json $(VERILOG_FILES) flow/mfu.sdc
 INPUTS_floorplan := $(STAMPS)/synth.hash flow/floorplan.py flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
-INPUTS_place := $(STAMPS)/floorplan.hash flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
+INPUTS_place := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
 INPUTS_cts := $(STAMPS)/place.hash flow/post_cts.tcl
 INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl
 INPUTS_gds := $(STAMPS)/route.hash
@@ -39,10 +39,11 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash
 $(STAMPS)/gds.hash: $(STAMPS)/route.hash
 
-# flow/config.mk is arranged by stage, and a stage hashes only its own sections
+# flow/config.mk is arranged by stage, and a stage hashes only its own sections.
+# The floorplan step sets the routing layers, so it reads the routing section too.
 SECTIONS := design|sources|kit views|synthesis|floorplan|placement|clock tree and repair|routing
 SECTIONS_synth := design|sources|kit views|synthesis
-SECTIONS_floorplan := floorplan
+SECTIONS_floorplan := floorplan|routing
 SECTIONS_place := placement
 SECTIONS_cts := clock tree and repair
 SECTIONS_route := routing
@@ -136,7 +137,7 @@ withdrawn-macro: $(STAMPS)/kit.done
 power-sources: $(STAMPS)/floorplan.done
 	openroad -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/mfu.power.toml
 
-signoff: gds
+signoff: gds power-sources
 	signoff run signoff/mfu.toml
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb
 

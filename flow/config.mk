@@ -50,8 +50,11 @@ export POST_FLOORPLAN_TCL = $(wildcard $(MFU_ROOT)/flow/scan_replace.tcl)
 # instead, and the global router judges congestion.
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(MFU_ROOT)/flow/scan_stitch.tcl)
+# Timing-driven placement runs repair_design inside the placer, which had not passed
+# its first tenth of the nets after 30 minutes with scan in place. Repair runs once
+# after placement instead.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(MFU_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(MFU_ROOT)/flow/tie_padding.tcl
 
 # clock tree and repair

@@ -1,8 +1,4 @@
-"""Macro rows, pair channels and pins of mfu, on the floorplan that ORFS sized.
-
-Runs in openroad -python from the ORFS make target 'run', between the
-floorplan and tap cell steps, in place of the stock macro placer.
-"""
+"""Run by openroad -python between the ORFS floorplan and tap cell steps, in place of the macro placer."""
 
 import os
 import re

@@ -103,12 +103,19 @@ if {$mode eq "flow"} {
   }
 }
 
-# asynchronous resets
-foreach reset {core_rst_n apb_presetn tlm_rst_n} {
-  # assertion is asynchronous and release passes a reset synchronizer, so the pin only needs a bound
-  set_max_delay 12.5 -ignore_clock_latency -from [get_ports $reset]
-  # the reset synchronizer takes care of removal at the release
-  set_false_path -hold -from [get_ports $reset]
+# resets
+if {$mode eq "shift"} {
+  # test_mode hands each reset to its pin, and the tester drives it in step with its own clock
+  port_budget core_clk [dict get $budget other] {core_rst_n} {}
+  port_budget apb_pclk [dict get $budget other] {apb_presetn} {}
+  port_budget tlm_clk [dict get $budget other] {tlm_rst_n} {}
+} else {
+  foreach reset {core_rst_n apb_presetn tlm_rst_n} {
+    # assertion is asynchronous and release passes a reset synchronizer, so the pin only needs a bound
+    set_max_delay 12.5 -ignore_clock_latency -from [get_ports $reset]
+    # the reset synchronizer takes care of removal at the release
+    set_false_path -hold -from [get_ports $reset]
+  }
 }
 
 # core and APB crossings

@@ -5,3 +5,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# clock buffers join the supply nets
+global_connect

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Build the run-time views of the kit that the flow and sign-off read.
 
-The views go to one folder (build/kit by default). The 512x32 macro was
-withdrawn from the memory release, so no view of it is written, and an
-instance of it fails synthesis.
+The 512x32 macro was withdrawn from the memory release, so no view of it is
+written, and an instance of it fails synthesis.
 """
 
 import argparse

@@ -686,6 +686,13 @@ core's ratio. With a north margin ``m`` the die is ``(2,640 + 3.2 m)`` by
 estimate. The outline is fixed at RTL freeze from the measured cell area by
 the same arithmetic, and then joins the sign-off limits as a goal on die area.
 
+The first full-size synthesis in the flow (run ``ci`` in ``runs/``, six
+lanes) gave 0.679 mm2 of standard cells in 98,868 cells. At 46% the core is
+then 4.78 mm2, 2,767.4 x 1,727.2 um, and the die 2,799.6 x 1,749.7 um
+(1.600:1). The spine grows to about 852 um and the central gap to about
+648 um. The floorplan script derives every one of these from the synthesized
+area, so the figures follow the RTL until the freeze.
+
 Macros
 ~~~~~~
 

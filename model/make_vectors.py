@@ -121,6 +121,42 @@ def two_links(first_inertia, second_mass, second_length, second_inertia=None):
     return robots.Robot("two links", links)
 
 
+def composite_flags(model):
+    """Status bits of the composite pass alone."""
+    flags = mfu_model.Flags()
+    composite = {i: [joint.m] + list(joint.h) + list(joint.J)
+                 for i, joint in enumerate(model.joints, start=1)}
+    for i in range(model.count, 0, -1):
+        p = model.parent(i)
+        if p > 0:
+            composite[p] = mfu_model.composite_step(composite[i], model.joint(i), composite[p], flags)
+    return flags.status()
+
+
+def column_walk():
+    """Two links whose column walk moves n[0] of the distal column to -970 kg m2 at the base.
+
+    The distal first moment of 300 kg m, carried 1.9 m along z, puts r x f' on top of an xz
+    product of -400. The base's own xz product of +500 keeps the composite inertia in range, so
+    only the column stream saturates, and the walked n[0] feeds no mass-matrix entry.
+    """
+    identity = [[1 << 22 if a == b else 0 for b in range(3)] for a in range(3)]
+
+    def inertia(xz):
+        return [robots.quantize(value, 14) for value in (0.5, 0.5, 0.5, 0.0, xz, 0.0)]
+
+    base = mfu_model.Joint(parent=0, E=identity, r=[0, 0, robots.quantize(0.1, 22)],
+                           m=robots.quantize(2.0, 14), h=[robots.quantize(0.6, 14), 0, 0],
+                           J=inertia(500.0), tau=0)
+    distal = mfu_model.Joint(parent=1, E=identity, r=[0, 0, robots.quantize(1.9, 22)],
+                             m=robots.quantize(1.0, 14), h=[robots.quantize(300.0, 14), 0, 0],
+                             J=inertia(-400.0), tau=0)
+    model = robots.set_torques(mfu_model.Model([base, distal], 0x320), [300, -200])
+    require(flags_of(model) == mfu_model.STATUS_SATURATION, "column walk does not saturate")
+    require(not composite_flags(model), "composite pass saturates")
+    return model
+
+
 def saturation(rng):
     beats = []
     arm = robots.serial_arm()
@@ -139,6 +175,10 @@ def saturation(rng):
         require(flags_of(model) & mfu_model.STATUS_SATURATION, f"saturation case {tag} does not saturate")
         beats += mfu_model.encode(model)
         beats += clean_model(rng, arm, 0x310 + tag)
+
+    # a column walk that saturates while the composite pass stays in range
+    beats += mfu_model.encode(column_walk())
+    beats += clean_model(rng, arm, 0x321)
     return beats
 
 

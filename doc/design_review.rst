@@ -29,7 +29,10 @@ or the check that covers it.
        vector is read once per joint and reused while the other operand is
        broadcast.
      - ``runs/cycle_model.rst`` (port accesses and cycles per model at 6 to
-       10 lanes), ``test=workload`` (``FIGURE model_cycles``)
+       10 lanes), ``test=workload`` (``FIGURE model_cycles``). The budget is
+       met at 6 lanes (1,772 of 1,800 cycles) and missed at 8 (1,481 of
+       1,400), where the single port of the macro that holds the mass
+       matrix and stage A's command issue bind, as the cycle model shows
    * - R2
      - Composites stored as 21 entries of a 6x6 make a 16-joint model need 520
        words of a 512-word column buffer (516 at 15 joints). The 12-joint

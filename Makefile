@@ -27,7 +27,7 @@ all: gds
 INPUTS_kit := scripts/kit_setup.py
 INPUTS_synth := $(STAMPS)/kit.hash design.json $(VERILOG_FILES) flow/mfu.sdc
 INPUTS_floorplan := $(STAMPS)/synth.hash flow/floorplan.py flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
-INPUTS_place := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
+INPUTS_place := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/fanout_tree.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
 INPUTS_cts := $(STAMPS)/place.hash flow/post_cts.tcl
 INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl
 INPUTS_gds := $(STAMPS)/route.hash

@@ -51,10 +51,10 @@ set_timing_derate -cell_delay -early 0.90 $sram
 set_timing_derate -cell_delay -late 1.10 $sram
 
 # slew limit
-# The macro's Liberty limits address and mask slew to 0.04 ns, which no cell meets
-# at the slow corner. The flow reads a copy without it, and this limit holds at
-# those pins as it does everywhere else.
-set_max_transition 0.5 [current_design]
+# The cell Liberty's own default. The macro's Liberty limits address and mask slew to
+# 0.04 ns, which no cell meets at the slow corner; the run-time copy holds those pins to
+# the macro library's default of 0.5 ns instead, and the flow repairs to it.
+set_max_transition 1.5 [current_design]
 
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -153,6 +153,7 @@ module mfu
   logic [LANES-1:0]               retire;
   logic [LANES-1:0][1:0]          retire_stream;
   logic [LANES-1:0]               retire_word;
+  logic [LANES-1:0]               retire_early;
   logic [LANES-1:0]               retire_file;
   logic [LANES-1:0][2:0]          retire_slot;
   logic [LANES-1:0]               retire_saturated;
@@ -417,6 +418,7 @@ module mfu
     .retire(retire),
     .retire_stream(retire_stream),
     .retire_word(retire_word),
+    .retire_early(retire_early),
     .retire_file(retire_file),
     .retire_slot(retire_slot),
     .lanes_free(lanes_free),
@@ -514,6 +516,7 @@ module mfu
       .retire(retire[lane]),
       .retire_stream(retire_stream[lane]),
       .retire_word(retire_word[lane]),
+      .retire_early(retire_early[lane]),
       .retire_file(retire_file[lane]),
       .retire_slot(retire_slot[lane]),
       .retire_saturated(retire_saturated[lane])

@@ -10,6 +10,7 @@ module mfu_lane_arbiter
   input  logic [LANES-1:0]               retire,
   input  logic [LANES-1:0][1:0]          retire_stream,
   input  logic [LANES-1:0]               retire_word,
+  input  logic [LANES-1:0]               retire_early,
   input  logic [LANES-1:0]               retire_file,
   input  logic [LANES-1:0][2:0]          retire_slot,
   output logic [LANES-1:0]               lanes_free,
@@ -24,7 +25,6 @@ module mfu_lane_arbiter
   logic [LANES-1:0][1:0][2:0]       offset;
 
   logic [STREAMS-1:0][LANES-1:0]    clear_mask;
-  logic [LANES-1:0]                 retire_early;
   logic [LANES-1:0][2:0]            count_now;
   logic [LANES-1:0][1:0][7:0]       pending_now;
   logic                             checking;
@@ -48,7 +48,6 @@ module mfu_lane_arbiter
   // cycles later; a word write waits for its port grant and is left out to keep this path short
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      retire_early[lane] = retire[lane] && !retire_word[lane];
       count_now[lane] = count[lane] - {2'd0, retire_early[lane]};
       pending_now[lane] = pending[lane];
       if (retire_early[lane] && retire_file[lane]) begin

@@ -19,6 +19,7 @@ module mfu_mac_lane
   output logic                      retire,
   output logic [1:0]                retire_stream,
   output logic                      retire_word,
+  output logic                      retire_early,
   output logic                      retire_file,
   output logic [2:0]                retire_slot,
   output logic                      retire_saturated
@@ -405,6 +406,9 @@ module mfu_mac_lane
   assign retire = head_valid && (!head_result.word || write_grant);
   assign retire_stream = head_result.stream;
   assign retire_word = head_result.word;
+  // a file-only result retires without a port grant; this copy comes straight from the
+  // queue head, so the arbiter's same-cycle credit return does not wait on the grant
+  assign retire_early = head_valid && !head_result.word;
   assign retire_file = head_result.file;
   assign retire_slot = head_result.slot;
   assign retire_saturated = head_result.saturated;

@@ -40,13 +40,17 @@ def add_antenna_gate_area(text):
 
 
 def drop_pin_slew_limit(text):
-    # the macro's 0.04 ns limit on address and mask pins stops repair_design at the slow
-    # corner, so the flow reads this copy and the SDC sets the limit that sign-off holds
-    limit = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
+    # the macro's 0.04 ns limit on address and mask pins lies below anything a kit cell
+    # drives at the slow corner and stops repair_design there; the copy holds those pins to
+    # the library's own default_max_transition instead, which the flow repairs to
+    default = re.search(r"^\s*default_max_transition\s*:\s*([0-9.]+)\s*;", text, re.M)
+    if default is None:
+        raise SystemExit("kit: no default_max_transition found in the macro Liberty")
+    limit = re.compile(r"^(\s*)max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
     count = len(limit.findall(text))
     if count == 0:
         raise SystemExit("kit: no 0.04 ns pin slew limit found in the macro Liberty")
-    return limit.sub("", text), count
+    return limit.sub(lambda m: f"{m.group(1)}max_transition : {default.group(1)} ;\n", text), count
 
 
 def main():
@@ -81,7 +85,7 @@ def main():
         raise SystemExit(f"kit: a view of the withdrawn macro was written: {leftovers}")
 
     print(f"kit: {out}: {MACRO} LEF with antenna gate area on {pins} inputs, "
-          f"Liberty without {limits} pin slew limits, cell Liberty {' '.join(CELL_CORNERS)}")
+          f"Liberty with its default slew limit in place of {limits} 0.04 ns pin limits, cell Liberty {' '.join(CELL_CORNERS)}")
     return 0
 
 

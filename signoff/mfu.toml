@@ -27,7 +27,7 @@ vars = { MFU_MODE = "shift" }
 # the SRAM limits address and mask slew to 0.04 ns, which no cell meets at the slow corner
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "the macro's Liberty sets 0.04 ns on address and mask pins, which no kit cell meets at the slow corner; the SDC's limit holds instead"
+reason = "the macro's Liberty sets 0.04 ns on address and mask pins, which no kit cell meets at the slow corner; the run-time copy holds them to the macro library's default of 0.5 ns, and the SDC's 1.5 ns applies here"
 
 # core and APB handshake
 [[crossing]]

@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 
 .PHONY: all kit synth floorplan place cts route gds ci-flow signoff early \
-	check-floorplan check-floorplan-fails withdrawn-macro power-sources clean-flow FORCE
+	check-floorplan check-floorplan-fails withdrawn-macro power-sources scan-shift scan-shift-fails \
+	xcheck xcheck-fails clean-flow FORCE
 all: gds
 
 # stage inputs
@@ -137,9 +138,43 @@ withdrawn-macro: $(STAMPS)/kit.done
 power-sources: $(STAMPS)/floorplan.done
 	openroad -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/mfu.power.toml
 
+# scan shift simulation of the final netlist: every chain flushed and its length measured
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_SHIFT = python3 scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) \
+	--models tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+scan-shift: $(STAMPS)/gds.done
+	$(SCAN_SHIFT) --chains $(RESULTS)/scan_chains.txt --work $(WORK)/scan_shift
+
+# the flush must catch a chain file that lists chain 0's first two flops in each other's place
+scan-shift-fails: $(STAMPS)/gds.done
+	awk '{ line[NR] = $$0 } $$1 == 0 && $$2 == 0 { a = $$3 } $$1 == 0 && $$2 == 1 { b = $$3 } \
+		END { for (i = 1; i <= NR; i++) { split(line[i], f, " "); \
+		if (f[1] == "0" && f[2] == "0") print "0 0 " b; else if (f[1] == "0" && f[2] == "1") print "0 1 " a; \
+		else print line[i] } }' $(RESULTS)/scan_chains.txt \
+		> $(WORK)/scan_chains_swapped.txt
+	! $(SCAN_SHIFT) --chains $(WORK)/scan_chains_swapped.txt --work $(WORK)/scan_shift_fails \
+		2>&1 | tee $(WORK)/scan_shift_fails.log
+	grep -q "scan shift: FAIL: 1 of 10 chains" $(WORK)/scan_shift_fails.log
+
+# four-state simulation: no control output unknown after reset
+xcheck:
+	python3 scripts/xcheck_sim.py --work $(WORK)/xcheck
+
+# the same check must fail when the telemetry pipe's valid flop has no reset
+xcheck-fails:
+	! python3 scripts/xcheck_sim.py --work $(WORK)/xcheck_fails \
+		--replace rtl/mfu_telemetry_pipe.sv tests/cases/xcheck_telemetry_pipe_without_reset.sv
+
+# the whole sign-off on the routed design, then the project's own scripts; every part runs,
+# and the target fails if any of them does
 signoff: gds power-sources
-	signoff run signoff/mfu.toml
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb
+	status=0; \
+	signoff run signoff/mfu.toml --out $(WORK)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

@@ -1,11 +1,9 @@
 Moreton-MFU design review
 =========================
 
-The architecture plan was reviewed before design work began, against the
-requirements alone. The reviewers worked concrete cases through the plan,
-recomputed its budgets and reported only faults that they could show with a
-failing case. Findings R1 to R9 come from that review. A second review of the
-specification found cases C1 to C5. Every fix below is part of the
+Findings R1 to R9 are the review findings that came with the architecture
+plan, each with the failing case that shows it. Cases C1 to C5 were raised
+against the specification once it was written. Every fix below is part of the
 specification or the interface document, and each row names the testbench run
 or the check that covers it.
 

@@ -379,6 +379,17 @@ because the pivot recurrence cannot be pipelined, and stage A takes the lanes
 that stage B leaves idle. A lane's owner never changes inside an
 accumulation, which an assertion in ``mfu_lane_arbiter`` checks.
 
+A lane holds up to ``LANE_CREDITS`` finished accumulations in its result
+queue. A result that goes only to the operand file retires at the queue head
+without a port, and its credit and file slot are free to a command in the same
+cycle. A result with a column-buffer word waits for its port grant, and its
+credit returns in the next cycle. The lane keeps the control fields of its
+queue head (valid, word, file, slot and stream) in registers loaded from the
+queue's next state, so that the write request and the arbiter's credit return
+start at flops and the command path does not wait on the queue's read mux or
+the port arbitration. An assertion in ``mfu_mac_lane`` checks the registered
+fields against the queue head in every cycle.
+
 Lane pipeline
 ~~~~~~~~~~~~~
 

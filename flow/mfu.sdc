@@ -1,5 +1,5 @@
 # Sign-off reads this file once for each mode (MFU_MODE func or shift). The flow
-# reads it without MFU_MODE and times the func periods with scan_en and test_mode
+# reads it without MFU_MODE and times the func periods with scan_en
 # left free, so that shift paths also get hold repair.
 if {[info exists ::env(MFU_MODE)]} {
   set mode $::env(MFU_MODE)
@@ -30,6 +30,10 @@ if {$mode eq "func"} {
   # functional mode holds scan and the reset bypass off
   set_case_analysis 0 [get_ports scan_en]
   # functional mode holds scan and the reset bypass off
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "flow"} {
+  # the flow times the synchronized resets; with test_mode free, the bypass put the pin on every reset path, timed against each clock in turn
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
@@ -94,13 +98,11 @@ port_budget apb_pclk [dict get $budget other] {scan_in[8]} {scan_out[8]}
 port_budget tlm_clk [dict get $budget tlm] {tlm_in_valid tlm_in_data[*]} {tlm_out_valid tlm_out_data[*]}
 port_budget tlm_clk [dict get $budget other] {scan_in[9]} {scan_out[9]}
 
-# test controls reach the registers of every clock
+# scan_en is timed in shift mode, at the shift clock; the flow leaves it free only so that
+# scan-in paths get hold repair, and its input delay against one clock would time it across
+# to the other two
 if {$mode eq "flow"} {
-  foreach clock {core_clk apb_pclk tlm_clk} {
-    set reference [at_mean_arrival $clock]
-    set_input_delay {*}$reference -max [dict get $budget other] -add_delay [get_ports {scan_en test_mode}]
-    set_input_delay {*}$reference -min 0.0 -add_delay [get_ports {scan_en test_mode}]
-  }
+  set_false_path -from [get_ports scan_en]
 }
 
 # resets

@@ -29,6 +29,7 @@ module mfu_lane_arbiter
   logic [LANES-1:0][1:0][7:0]       pending_now;
   logic                             checking;
   logic [STREAMS-1:0][LANES-1:0]    reserved;
+  logic [STREAMS-1:0][LANES-1:0]    blocked;
 
   // clears that a stream has on offer; stage B goes first, then the composite stream
   always_comb begin
@@ -56,35 +57,37 @@ module mfu_lane_arbiter
     end
   end
 
-  // lane conditions of each stream's command
+  // lane conditions of each stream's command, one bit a lane, then reduced
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      lanes_ready[s] = 1'b1;
-      if (command[s].kind == COMMAND_TERM) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (command[s].lanes[lane]) begin
-            if (command[s].clear) begin
-              if (count_now[lane] != 3'd0 && owner[lane] != 2'(s)) begin
-                lanes_ready[s] = 1'b0;
-              end
-              if (count_now[lane] >= 3'(LANE_CREDITS)) begin
-                lanes_ready[s] = 1'b0;
-              end
-              if (reserved[s][lane]) begin
-                lanes_ready[s] = 1'b0;
-              end
-              if (command[s].write_file
-                  && pending_now[lane][s == STREAM_B][command[s].write_slot + offset[lane][s == STREAM_B]]) begin
-                lanes_ready[s] = 1'b0;
-              end
-            end
-            if (command[s].b_source == SOURCE_FILE
-                && pending_now[lane][s == STREAM_B][command[s].b_address[2:0] + offset[lane][s == STREAM_B]]) begin
-              lanes_ready[s] = 1'b0;
-            end
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [2:0] write_index;
+        logic [2:0] read_index;
+        logic       side;
+
+        side = s == STREAM_B;
+        write_index = command[s].write_slot + offset[lane][side];
+        read_index = command[s].b_address[2:0] + offset[lane][side];
+        blocked[s][lane] = 1'b0;
+        if (command[s].clear) begin
+          if (count_now[lane] != 3'd0 && owner[lane] != 2'(s)) begin
+            blocked[s][lane] = 1'b1;
+          end
+          if (count_now[lane] >= 3'(LANE_CREDITS)) begin
+            blocked[s][lane] = 1'b1;
+          end
+          if (reserved[s][lane]) begin
+            blocked[s][lane] = 1'b1;
+          end
+          if (command[s].write_file && pending_now[lane][side][write_index]) begin
+            blocked[s][lane] = 1'b1;
           end
         end
+        if (command[s].b_source == SOURCE_FILE && pending_now[lane][side][read_index]) begin
+          blocked[s][lane] = 1'b1;
+        end
       end
+      lanes_ready[s] = command[s].kind != COMMAND_TERM || (blocked[s] & command[s].lanes) == '0;
     end
   end
 

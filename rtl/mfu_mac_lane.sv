@@ -162,6 +162,21 @@ module mfu_mac_lane
   logic                       head_valid;
   logic                       head_stage;
 
+  // control fields of the queue head
+  typedef struct packed {
+    logic       valid;
+    logic       word;
+    logic       file;
+    logic [2:0] slot;
+    logic [1:0] stream;
+  } head_fields_t;
+
+  head_fields_t               head_fields;
+  head_fields_t               head_fields_next;
+  logic [1:0]                 next_head;
+  logic [2:0]                 remaining;
+  result_t                    next_entry;
+
   // stream whose command names this lane, and its file slot, decoded a cycle ahead from the
   // steps that the fetch loads next
   always_comb begin
@@ -399,19 +414,50 @@ module mfu_mac_lane
   assign head_result = queue[head];
   assign head_valid = queue_count != 3'd0;
   assign head_stage = head_result.stream == 2'(STREAM_B);
-  assign write_request = head_valid && head_result.word;
-  assign write_stream = head_result.stream;
+
+  // The head's control fields are registered from the queue's next state, so that the
+  // write request and the arbiter's credit return start at flops.
+  always_comb begin
+    next_head = head + {1'b0, retire};
+    remaining = queue_count - {2'd0, retire};
+    next_entry = remaining == 3'd0 ? result_in : queue[next_head];
+    head_fields_next.valid = remaining != 3'd0 || done3;
+    head_fields_next.word = next_entry.word;
+    head_fields_next.file = next_entry.file;
+    head_fields_next.slot = next_entry.slot;
+    head_fields_next.stream = next_entry.stream;
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_fields <= '0;
+    end else begin
+      head_fields <= head_fields_next;
+    end
+  end
+
+  assign write_request = head_fields.valid && head_fields.word;
+  assign write_stream = head_fields.stream;
   assign write_address = head_result.address;
   assign write_value = head_result.value;
-  assign retire = head_valid && (!head_result.word || write_grant);
-  assign retire_stream = head_result.stream;
-  assign retire_word = head_result.word;
-  // a file-only result retires without a port grant; this copy comes straight from the
-  // queue head, so the arbiter's same-cycle credit return does not wait on the grant
-  assign retire_early = head_valid && !head_result.word;
-  assign retire_file = head_result.file;
-  assign retire_slot = head_result.slot;
+  assign retire = head_fields.valid && (!head_fields.word || write_grant);
+  assign retire_stream = head_fields.stream;
+  assign retire_word = head_fields.word;
+  // a file-only result retires without a port grant
+  assign retire_early = head_fields.valid && !head_fields.word;
+  assign retire_file = head_fields.file;
+  assign retire_slot = head_fields.slot;
   assign retire_saturated = head_result.saturated;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (head_fields.valid == head_valid);
+      if (head_valid) begin
+        assert (head_fields.word == head_result.word && head_fields.file == head_result.file
+                && head_fields.slot == head_result.slot && head_fields.stream == head_result.stream);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all kit synth floorplan place cts route gds ci-flow signoff early \
 	check-floorplan check-floorplan-fails withdrawn-macro power-sources scan-shift scan-shift-fails \
-	xcheck xcheck-fails clean-flow FORCE
+	xcheck xcheck-fails views clean-flow FORCE
 all: gds
 
 # stage inputs
@@ -137,6 +137,18 @@ withdrawn-macro: $(STAMPS)/kit.done
 # the feed points at the met5 strap ends follow the outline
 power-sources: $(STAMPS)/floorplan.done
 	openroad -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/mfu.power.toml
+
+# hand-off views; each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes the slow corner's clock-to-output delays
+VIEWS := build/views
+views: $(STAMPS)/gds.done
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner && cp $(RESULTS)/mfu_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/mfu.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+	cp $(RESULTS)/6_final.spef $(VIEWS)/
+	cp flow/mfu.sdc $(VIEWS)/
 
 # scan shift simulation of the final netlist: every chain flushed and its length measured
 FINAL_NETLIST ?= $(RESULTS)/6_final.v

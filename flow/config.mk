@@ -2,6 +2,9 @@
 export DESIGN_NAME = mfu
 export DESIGN_NICKNAME = mfu
 export PLATFORM = sky130hd
+# the stock reports at each stage took four to five minutes at this size; timing is
+# reported from our own scripts and sign-off
+export SKIP_REPORT_METRICS = 1
 
 MFU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 KIT := $(MFU_ROOT)/build/kit

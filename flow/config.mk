@@ -28,7 +28,10 @@ export FAST_LIB_FILES = $(KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LI
 # synthesis maps at the slow corner, so the platform's typical list is replaced
 override export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
+# Flat synthesis: with the units kept as modules, constants at their ports stayed in
+# the next unit's logic, and 846 nets behind them broke the slew limit after repair,
+# which skips constant nets. Flat synthesis gave 79,622 cells against 99,429.
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ADDER_MAP_FILE =

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all kit synth floorplan place cts route gds ci-flow signoff early \
 	check-floorplan check-floorplan-fails withdrawn-macro power-sources scan-shift scan-shift-fails \
-	xcheck xcheck-fails views clean-flow FORCE
+	xcheck xcheck-fails views timing clean-flow FORCE
 all: gds
 
 # stage inputs
@@ -137,6 +137,16 @@ withdrawn-macro: $(STAMPS)/kit.done
 # the feed points at the met5 strap ends follow the outline
 power-sources: $(STAMPS)/floorplan.done
 	openroad -python -exit scripts/power_sources.py $(RESULTS)/2_floorplan.odb signoff/mfu.power.toml
+
+# timing of one stage's database in one mode, e.g. make timing STAGE=4_cts MODE=shift
+STAGE ?= 6_final
+MODE ?= func
+PARASITICS ?= placement
+timing:
+	mkdir -p $(WORK)/timing
+	MFU_MODE=$(MODE) ODB=$(RESULTS)/$(STAGE).odb OUT=$(WORK)/timing/$(STAGE).$(MODE) PARASITICS=$(PARASITICS) \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/report_timing.tcl \
+		2>&1 | tee $(WORK)/timing/$(STAGE).$(MODE).log
 
 # hand-off views; each corner's timing view is written in a session of its own, since with
 # both corners loaded the fast view takes the slow corner's clock-to-output delays

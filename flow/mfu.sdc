@@ -106,33 +106,11 @@ if {$mode eq "flow"} {
 }
 
 # resets
-if {$mode eq "shift"} {
-  # test_mode hands each reset to its pin, and the tester drives it in step with its own clock
-  port_budget core_clk [dict get $budget other] {core_rst_n} {}
-  port_budget apb_pclk [dict get $budget other] {apb_presetn} {}
-  port_budget tlm_clk [dict get $budget other] {tlm_rst_n} {}
-
-  # the bypass takes each domain's reset from its pin, so the synchronizers' own flops drive
-  # nothing in this mode and their release needs no removal check
-  set synchronizer_resets {}
-  foreach cell [all_registers] {
-    if {[regexp {u_(core|apb|tlm)_reset[./](first|second)_stage} [get_full_name $cell]]} {
-      lappend synchronizer_resets [get_pins -of_objects $cell -filter "name == RESET_B"]
-    }
-  }
-  set_false_path -hold -to $synchronizer_resets
-
-  # the core reset reaches the APB side only through mfu_synchronizer, so it keeps a bound of one shift period
-  set_max_delay 50.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks apb_pclk]
-  # the synchronizer needs no hold check across unrelated clocks
-  set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks apb_pclk]
-} else {
-  foreach reset {core_rst_n apb_presetn tlm_rst_n} {
-    # assertion is asynchronous and release passes a reset synchronizer, so the pin only needs a bound
-    set_max_delay 12.5 -ignore_clock_latency -from [get_ports $reset]
-    # the reset synchronizer takes care of removal at the release
-    set_false_path -hold -from [get_ports $reset]
-  }
+foreach reset {core_rst_n apb_presetn tlm_rst_n} {
+  # assertion is asynchronous, and release passes a reset synchronizer, or in shift mode the test_mode bypass with the pin held by the tester, so the pin only needs a bound
+  set_max_delay 12.5 -ignore_clock_latency -from [get_ports $reset]
+  # the reset synchronizer takes care of removal at the release, and the tester holds the pin while it shifts
+  set_false_path -hold -from [get_ports $reset]
 }
 
 # core and APB crossings

@@ -39,6 +39,42 @@ ideal clocks before the tree), not sign-off figures.
      - 0.82 (placed, scan flops included)
      - ``runs/first_placement.rst``
 
+   * - ``base``
+     - 6 lanes, commit b75ff42
+     - global routing (failed, 81 overflows)
+     - -0.70 (after the tree, flow's own mode)
+     - -363 (flow's own mode)
+     - met with 0.15 ns margin (flow)
+     - 81
+     - not run
+     - 0.68 (synthesis)
+     - ``runs/first_pass.rst``
+   * - ``fix``
+     - 6 lanes, commit ad93de6
+     - clock tree
+     - -0.17
+     - -5.0
+     - +0.14
+     - not run here
+     - not run
+     - 0.68 (synthesis)
+     - ``runs/first_pass.rst``
+   * - ``flat``
+     - 6 lanes, commit 3952fd2
+     - placement
+     - -6.81 (before timing repair)
+     - -8,274
+     - not reported
+     - not run
+     - not run
+     - 0.60 (synthesis)
+     - ``runs/first_pass.rst``
+
+From run ``fix`` on, slack figures are func mode at the slow corner from
+OpenSTA on the run's database (parasitics from placement, propagated clocks
+after the tree), and hold is the fast corner's.
+
 Other records: ``runs/cycle_model.rst`` (schedule and port occupancy),
 ``runs/lane_count.rst`` (cell counts and the choice of six lanes),
-``runs/accuracy.rst`` (fixed-point accuracy against double precision).
+``runs/accuracy.rst`` (fixed-point accuracy against double precision),
+``runs/first_pass.rst`` (repair, the command path, constraints, global routing).

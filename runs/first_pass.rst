@@ -1,0 +1,119 @@
+First pass to layout
+====================
+
+Three runs took the six-lane RTL past placement at the 12.5 ns clock. Each
+changed one thing that the one before showed. Slack figures in this record
+are from OpenSTA on the run's database at the slow corner (ss, 1.60 V,
+100 C) with parasitics estimated from placement, in the SDC's ``func`` mode
+unless the text says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - cells after synthesis
+     - WNS after repair_design (ns)
+     - WNS after the clock tree (ns)
+   * - ``base``
+     - b75ff42
+     - fanout trees, 1.5 ns slew limit, credit signal from the queue head
+     - 99,429
+     - -7.91
+     - -0.70 (flow's own mode)
+   * - ``fix``
+     - ad93de6
+     - registered queue-head fields, lane checks in parallel
+     - 99,269
+     - -8.09
+     - -0.17
+   * - ``flat``
+     - 3952fd2
+     - flat synthesis
+     - 79,622
+     - -6.81
+     - see below
+
+Repair after global placement
+-----------------------------
+
+Before this pass, repair_design after global placement had not finished in
+1 h 45 min. Two causes were found. The 0.5 ns design-wide slew limit sent
+most long nets at the slow corner through the buffering search, and
+``scan_en`` (10,664 loads behind its port buffer) and the core reset (3,510
+loads) were each buffered along one Steiner tree. A trial on run ``ci``'s
+global placement with the Liberty's own 1.5 ns limit reached 82,000 of
+106,020 nets in 9 minutes and then stalled on the large nets. The SDC now
+sets 1.5 ns, the macro's run-time Liberty holds its address and mask pins to
+the macro library's 0.5 ns default, and ``flow/fanout_tree.tcl`` splits nets
+of 1,000 loads or more into tiles of at most 48 loads by location before
+repair. In run ``base`` repair_design then took 362 s::
+
+   [INFO FLW-0820] fanout tree: core_reset_n, 3510 loads, 2 levels
+   [INFO FLW-0820] fanout tree: net339, 10664 loads, 2 levels
+   [INFO RSZ-0038] Inserted 3813 buffers in 2513 nets.
+
+The command path
+----------------
+
+With repair done, placed timing showed one path family: a lane's result
+queue head, the arbiter's lane checks, the fetch's ``command_ready`` and
+``command_accept``, and the state of the stage that issued the command.
+Run ``base`` (before its clock tree)::
+
+   g_lane[0].u_lane/head[1]$_DFFE_PN0P_/Q          0.98
+   u_arbiter/wire1426/X                             4.56
+   u_arbiter/_5758_/Y (end of the lane checks)     10.01
+   u_fetch/_05781_/Y (command_accept)              14.61
+   u_column_builder/position[14]$_DFFE_PN0P_/D     19.35   slack -7.91
+
+A logic-only check on the synthesized netlist (slew repair, no wires) had
+already moved the credit return off the port grant (commit b75ff42, worst
+``core_clk`` slack -2.32 ns to +1.50 ns). Run ``fix`` registers the queue
+head's control fields, so the path starts at flops in the lane, and forms one
+blocked bit per lane in the arbiter before reducing them. Before repair the
+worst path then started at stage B's ``command_valid`` and was no shorter
+(-8.09 ns), but after the clock tree and repair_timing the func-mode slack was
+-0.17 ns (TNS -5.0 ns) in run ``fix`` against -0.70 ns in the flow's own
+report of run ``base``. The remaining misses were lane operand-file writes at
+retirement.
+
+Constraints in the flow's own mode
+----------------------------------
+
+The flow times its own mode of the SDC, with ``scan_en`` and ``test_mode``
+free so that scan-in paths get hold repair. Each had an input delay against
+all three clocks, so STA also timed each against the other clocks, with
+windows of 0.5 to 1 ns, and repair after the tree of run ``base`` first
+worked on -10.8 to -13.4 ns of such paths. ``test_mode`` is now held at 0
+there and ``scan_en`` is a false path; sign-off's ``func`` and ``shift``
+modes are as before. Shift mode on run ``fix`` also showed the reset pins
+timed as synchronous inputs into the reset synchronizers; they are now
+asynchronous inputs with a 12.5 ns bound in every mode.
+
+Constant nets
+-------------
+
+Run ``fix`` kept 846 slew violations after repair, all on nets whose value
+is constant: constants at the ports of one unit stayed in the next unit's
+logic because synthesis kept the units as modules, and repair_design skips
+constant nets. Flat synthesis propagates them (run ``flat``: 79,622 cells,
+no slew or capacitance violation after repair).
+
+Global routing
+--------------
+
+Run ``base`` ended global routing with 81 overflows in 43 gcells, with
+layer adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4, after 634 s of
+pin access and 30 extra iterations::
+
+   met1            507602        225402           44.41%             1 /  0 /  1
+   met2            553762        214242           38.69%             0 /  2 / 38
+   met3            591340        216747           36.65%             2 /  0 / 33
+   met4            376128         65007           17.28%             1 /  1 /  9
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflowed gcells lie along the north edge of the south macro row, where
+the crossbar's data and address nets reach the macro pins. Adjustments are
+now 0.40, 0.25, 0 and 0.

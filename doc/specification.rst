@@ -697,12 +697,37 @@ core's ratio. With a north margin ``m`` the die is ``(2,640 + 3.2 m)`` by
 estimate. The outline is fixed at RTL freeze from the measured cell area by
 the same arithmetic, and then joins the sign-off limits as a goal on die area.
 
-The first full-size synthesis in the flow (run ``ci`` in ``runs/``, six
-lanes) gave 0.679 mm2 of standard cells in 98,868 cells. At 46% the core is
-then 4.78 mm2, 2,767.4 x 1,727.2 um, and the die 2,799.6 x 1,749.7 um
-(1.600:1). The spine grows to about 852 um and the central gap to about
-648 um. The floorplan script derives every one of these from the synthesized
-area, so the figures follow the RTL until the freeze.
+The outline at RTL freeze comes from the flat synthesis of the frozen RTL
+(run ``flat`` in ``runs/``, commit 3952fd2, RTL of commit ad93de6): 79,622
+cells and 603,782 um2 of standard cells, before scan replacement and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - standard cells
+     - 0.6038 mm2
+     - synthesis report, less eight macros
+   * - core area
+     - 4.629 mm2
+     - (0.6038 + 1.5257) / 0.46
+   * - core
+     - 2,721.6 x 1,701.0 um
+     - 1.6 x 1,701.0 um by the square root of 4.629 mm2 / 1.6
+   * - die
+     - 2,753.6 x 1,721.0 um (1.600:1)
+     - 10 um north and south margins, 16 um west and east
+   * - die area
+     - 4.739 mm2
+     - 2,753.56 x 1,720.975 um as the flow placed it
+
+``initialize_floorplan`` gave the same die, 2,753.560 x 1,720.975 um, with
+the core snapped to 2,721.36 x 1,700.00 um on the site and row grid, an
+effective utilization of 0.460. The spine grows with the core: the floorplan
+script derives every figure from the synthesized area, so they follow the RTL
+until the freeze and are fixed from then on.
 
 Macros
 ~~~~~~

@@ -75,4 +75,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(MFU_ROOT)/flow/fastroute.tcl
+# With the layer adjustments of flow/pre_global_route.tcl, global routing kept about 80
+# gcells one track over along the south macro row's pin edge after 30 extra iterations.
+# The route goes on with them, and the detailed router's result decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl

@@ -31,7 +31,7 @@ INPUTS_floorplan := $(STAMPS)/synth.hash flow/floorplan.py flow/pdn.tcl $(wildca
 INPUTS_place := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/fanout_tree.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
 INPUTS_cts := $(STAMPS)/place.hash flow/post_cts.tcl
 INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl
-INPUTS_gds := $(STAMPS)/route.hash
+INPUTS_gds := $(STAMPS)/route.hash flow/pre_final_report.tcl
 
 $(STAMPS)/synth.hash: $(STAMPS)/kit.hash
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash

@@ -3,9 +3,10 @@ Moreton-MFU integration notes
 
 ``mfu`` is hardened flat in sky130hd and placed on the chip as one hard block
 with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its outline is
-a rectangle 1.6 times as wide, west to east, as it is tall. The outline is
-fixed at RTL freeze, and the LEF gives its size. Until then the specification's
-floorplan gives the estimate, a core near 2,640 x 1,650 um.
+a rectangle 1.6 times as wide, west to east, as it is tall: 2,753.56 x
+1,720.975 um, fixed at RTL freeze from the synthesized area (the
+specification's floorplan section gives the derivation). The LEF gives the
+outline and pins.
 
 Views
 -----
@@ -31,6 +32,13 @@ Views
    * - kit set-up script
      - builds the macro views that the block was built and timed with, and
        removes every view of the withdrawn 512x32 macro
+
+``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC under
+``build/views``. Each corner's Liberty view is written in an OpenROAD session
+of its own, because with both corners loaded the fast view takes the slow
+corner's clock-to-output delays. The macro's run-time Liberty holds its address
+and mask pins to its library's default slew limit of 0.5 ns, in place of the
+0.04 ns that no cell meets.
 
 The macro has only a typical timing view. The block's Liberty at the slow and
 fast corners times the macro's arcs from that view with a 10% derate, so the

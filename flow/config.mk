@@ -80,3 +80,4 @@ export FASTROUTE_TCL = $(MFU_ROOT)/flow/fastroute.tcl
 # The route goes on with them, and the detailed router's result decides.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(MFU_ROOT)/flow/pre_final_report.tcl

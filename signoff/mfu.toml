@@ -1,10 +1,14 @@
 include = ["signoff/mfu.limits.toml", "signoff/mfu.power.toml"]
 design = "design.json"
 
+# the flow's variant whose results are judged: signoff run signoff/mfu.toml -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/mfu/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/mfu/base/6_final.odb"
-gds = "build/flow/results/sky130hd/mfu/base/6_final.gds"
+synth = "build/flow/results/sky130hd/mfu/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/mfu/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/mfu/$variant/6_final.gds"
 
 # run-time views from scripts/kit_setup.py
 [[macro]]

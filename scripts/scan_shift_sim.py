@@ -10,6 +10,9 @@ import sys
 
 CHAINS = 10
 MARGIN = 64
+# each flop is read after the last SNAPSHOTS shifts, so that two flops listed in each
+# other's place differ from their listed bits in one read at least, but for 2^-16 of patterns
+SNAPSHOTS = 16
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--netlist", required=True, help="final Verilog netlist")
@@ -83,7 +86,7 @@ with open(os.path.join(arguments.work, "pattern.mem"), "w") as stimulus:
 probes = []
 for chain in range(CHAINS):
     for position, instance in enumerate(members[chain]):
-        probes.append(f'    $fdisplay(dump, "{chain} {position} %b", dut.\\{instance} .Q);')
+        probes.append(f'    $fdisplay(dump, "{chain} {position} %0d %b", cycle, dut.\\{instance} .Q);')
 bench = f"""`timescale 1ns/1ps
 module scan_shift_bench;
   localparam int CYCLES = {cycles};
@@ -105,6 +108,10 @@ module scan_shift_bench;
     .apb_prdata(), .apb_pready(), .apb_pslverr(), .tlm_out_valid(), .tlm_out_data()
   );
 
+  task automatic snapshot(input int cycle);
+{chr(10).join(probes)}
+  endtask
+
   initial begin
     $readmemb("pattern.mem", pattern);
     dump = $fopen("observed.txt", "w");
@@ -115,10 +122,12 @@ module scan_shift_bench;
       $fdisplay(dump, "out %0d %b", cycle, scan_out);
       clock = 1'b1;
       #25;
+      if (cycle >= CYCLES - {SNAPSHOTS}) begin
+        snapshot(cycle);
+      end
       clock = 1'b0;
       #5;
     end
-{chr(10).join(probes)}
     $fclose(dump);
     $finish;
   end
@@ -159,7 +168,7 @@ with open(os.path.join(arguments.work, "observed.txt")) as response:
             for chain in range(CHAINS):
                 observed[chain][cycle] = bits[CHAINS - 1 - chain]
         else:
-            held[(int(fields[0]), int(fields[1]))] = fields[2]
+            held[(int(fields[0]), int(fields[1]), int(fields[2]))] = fields[3]
 if any(value is None for row in observed for value in row):
     fail("the simulation ended early")
 
@@ -175,7 +184,8 @@ for chain in range(CHAINS):
 
     wrong = 0
     for position in range(lengths[chain]):
-        if held.get((chain, position)) != sent[cycles - 1 - position]:
+        if any(held.get((chain, position, cycle)) != sent[cycle - position]
+               for cycle in range(cycles - SNAPSHOTS, cycles)):
             wrong += 1
 
     verdict = "pass" if measured == lengths[chain] and wrong == 0 else "FAIL"

@@ -113,8 +113,9 @@ early: $(STAMPS)/global_place.done
 	signoff run signoff/mfu.toml --early $(RESULTS)/3_3_place_gp.odb --out $(WORK)/early
 
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHAINS ?= $(RESULTS)/scan_chains.txt
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py \
-	--odb $(PLACED_ODB) --synth $(RESULTS)/1_synth.odb
+	--odb $(PLACED_ODB) --synth $(RESULTS)/1_synth.odb --chains $(CHAINS)
 
 check-floorplan: $(STAMPS)/global_place.done
 	$(CHECK_FLOORPLAN) --config flow/config.mk
@@ -123,6 +124,11 @@ check-floorplan: $(STAMPS)/global_place.done
 check-floorplan-fails: $(STAMPS)/global_place.done
 	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_wrong_utilization.mk 2>&1 | tee $(WORK)/check_floorplan_fails.log
 	grep -q "FAIL CORE_UTILIZATION is 50" $(WORK)/check_floorplan_fails.log
+	awk '$$1 == 9 && $$2 == 0 { print "0 9999 " $$3; next } $$1 == 9 { print 9, $$2 - 1, $$3; next } { print }' \
+		$(RESULTS)/scan_chains.txt > $(WORK)/scan_chains_moved.txt
+	! $(CHECK_FLOORPLAN) --config flow/config.mk --chains $(WORK)/scan_chains_moved.txt \
+		2>&1 | tee $(WORK)/check_floorplan_chains_fails.log
+	grep -q "FAIL chain 9 holds 257 flops" $(WORK)/check_floorplan_chains_fails.log
 
 # the withdrawn 512x32 macro has no view in the kit, so synthesis must stop on it
 withdrawn-macro: $(STAMPS)/kit.done

@@ -1,7 +1,8 @@
-"""Hold the placed design and the flow settings to the floorplan of the specification.
+"""Hold the placed design and the flow settings to the floorplan and scan plan of the specification.
 
 Run in openroad -python:
-    openroad -python -exit scripts/check_floorplan.py --odb PLACED --synth SYNTH --config flow/config.mk
+    openroad -python -exit scripts/check_floorplan.py --odb PLACED --synth SYNTH --config flow/config.mk \
+        --chains CHAINS
 """
 
 import argparse
@@ -18,6 +19,11 @@ CHANNEL_UM = 60.0
 ROUTING_GRID_UM = 6.9
 GRID_OFFSET_UM = 0.8
 TOP_SIGNAL_LAYER = "met4"
+CORE_CHAINS = 8
+APB_CHAIN = 8
+TELEMETRY_CHAIN = 9
+TELEMETRY_BITS = 129
+TELEMETRY_STAGES = 2
 SUPPLY_LAYER = "met5"
 
 MACROS = {
@@ -76,6 +82,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True, help="placed database")
 parser.add_argument("--synth", required=True, help="synthesized database, for the starting utilization")
 parser.add_argument("--config", required=True, help="the flow's config.mk")
+parser.add_argument("--chains", required=True, help="chain file written by flow/scan_stitch.tcl")
 args = parser.parse_args()
 
 settings = read_settings(args.config)
@@ -178,9 +185,77 @@ for bterm in block.getBTerms():
         if side:
             check(found[side], f"port {name} is not on the {side} edge")
 
+# scan chains
+chains = {}
+for line in open(args.chains):
+    if line.startswith("#") or not line.strip():
+        continue
+    chain, position, instance = line.split()
+    chains.setdefault(int(chain), []).append(instance)
+check(sorted(chains) == list(range(10)), f"chains {sorted(chains)}, not 0 to 9")
+core_lengths = [len(chains.get(chain, [])) for chain in range(CORE_CHAINS)]
+check(max(core_lengths) - min(core_lengths) <= 1, f"core chains are not balanced: {core_lengths}")
+instances = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
+for chain, members in chains.items():
+    for instance in members:
+        check(instance in instances, f"chain {chain} lists {instance}, which the database does not hold")
+telemetry = [name for name in chains.get(TELEMETRY_CHAIN, []) if re.match(r"u_telemetry[./]", name)]
+check(len(telemetry) == len(chains.get(TELEMETRY_CHAIN, [])) == TELEMETRY_BITS * TELEMETRY_STAGES,
+      f"chain 9 holds {len(chains.get(TELEMETRY_CHAIN, []))} flops, {len(telemetry)} of the telemetry pipe, "
+      f"not {TELEMETRY_BITS * TELEMETRY_STAGES}")
+check(all(re.match(r"u_apb_registers[./]", name) for name in chains.get(APB_CHAIN, [])),
+      "chain 8 holds a flop outside the APB registers")
+check(not any(re.match(r"u_telemetry[./]|u_apb_registers[./]", name)
+              for chain in range(CORE_CHAINS) for name in chains.get(chain, [])),
+      "a core chain holds a telemetry or APB flop")
+
+
+# telemetry stages: from each input bit, through buffers only, a flop, then another, then the output
+def sinks(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def follow(net):
+    """Flops and output ports reached from a net through buffers and delay cells; scan inputs aside."""
+    flops, ports, other = [], [], []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        ports.extend(bterm.getName() for bterm in current.getBTerms()
+                     if bterm.getIoType() == "OUTPUT" and not bterm.getName().startswith("scan_out"))
+        for iterm in sinks(current):
+            master = iterm.getInst().getMaster().getName()
+            if iterm.getMTerm().getName() in ("SCD", "SCE"):
+                continue
+            if re.search(r"__(buf|clkbuf|dlygate\w+|clkdlybuf\w+)_\d+$", master):
+                pending.append(iterm.getInst().findITerm("X").getNet())
+            elif re.search(r"__s?df", master) and iterm.getMTerm().getName() == "D":
+                flops.append(iterm.getInst())
+            else:
+                other.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+    return flops, ports, other
+
+
+telemetry_inputs = [bterm for bterm in block.getBTerms() if re.match(r"tlm_in_(data|valid)", bterm.getName())]
+check(len(telemetry_inputs) == TELEMETRY_BITS, f"{len(telemetry_inputs)} telemetry inputs, not {TELEMETRY_BITS}")
+for bterm in telemetry_inputs:
+    name = bterm.getName()
+    output = name.replace("tlm_in_", "tlm_out_")
+    net = bterm.getNet()
+    stages = 0
+    while True:
+        flops, ports, other = follow(net)
+        if ports or other or len(flops) != 1:
+            break
+        stages += 1
+        net = flops[0].findITerm("Q").getNet()
+    check(ports == [output] and not flops and not other and stages == TELEMETRY_STAGES,
+          f"{name} reaches {ports or other or [flop.getName() for flop in flops]} after {stages} stages, "
+          f"not {output} after {TELEMETRY_STAGES}")
+
 for failure in failures:
     print(f"FAIL {failure}")
 print(f"check_floorplan: starting utilization {utilization:.2f}%, die {die.dx() / dbu:.1f} x "
       f"{die.dy() / dbu:.1f} um (aspect {aspect:.4f}), {len(placed)} macros, "
-      f"{len(failures)} failures")
+      f"{len(chains)} chains, {len(telemetry_inputs)} telemetry bits, {len(failures)} failures")
 sys.exit(1 if failures else 0)

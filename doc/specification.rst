@@ -934,7 +934,10 @@ fixed-point accelerations on the benchmark robots, recorded in
 ``runs/accuracy.rst``. The cycle model's figures are in
 ``runs/cycle_model.rst``.
 
-The project's own scripts add a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, and a
-check of the placed design against the floorplan and scan rules of this
-document. Sign-off is ``signoff run signoff/mfu.toml``.
+The project's own scripts add a scan shift simulation through every chain of
+the final netlist, which shifts a random pattern through all ten chains,
+measures each chain's length at its output and reads every flop after each of
+the last 16 shifts; a four-state simulation in which no control output is
+unknown after reset; and a check of the placed or final design against the
+floorplan and scan rules of this document, which also traces each telemetry
+bit through exactly two flops. Sign-off is ``signoff run signoff/mfu.toml``.

@@ -33,7 +33,7 @@ unless the text says otherwise.
      - flat synthesis
      - 79,622
      - -6.81
-     - see below
+     - -0.42
 
 Repair after global placement
 -----------------------------
@@ -100,6 +100,18 @@ is constant: constants at the ports of one unit stayed in the next unit's
 logic because synthesis kept the units as modules, and repair_design skips
 constant nets. Flat synthesis propagates them (run ``flat``: 79,622 cells,
 no slew or capacitance violation after repair).
+
+After the clock tree of run ``flat`` (``make timing STAGE=4_cts``, both
+modes)::
+
+   func   setup wns -0.42 ns, tns -3.20 ns    hold worst +0.14 ns
+   shift  setup wns  0.00 ns                  hold worst +0.14 ns
+
+The 21 endpoints that miss are lane result-queue and operand-file writes and
+the fetch's data registers. The same database had 47 slew violations, on the
+enable nets of the six lane clock gates and on a few high-fanout control
+nets, which the tree's placement of the gates lengthened; repair_design after
+global routing takes them.
 
 Global routing
 --------------

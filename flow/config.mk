@@ -80,4 +80,9 @@ export FASTROUTE_TCL = $(MFU_ROOT)/flow/fastroute.tcl
 # The route goes on with them, and the detailed router's result decides.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl
+# Antenna repair after global routing reroutes through the congestion code, which
+# stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes, so diodes go in after
+# detailed routing, with at most two rounds of repair and reroute.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export PRE_FINAL_REPORT_TCL = $(MFU_ROOT)/flow/pre_final_report.tcl

@@ -129,3 +129,15 @@ pin access and 30 extra iterations::
 The overflowed gcells lie along the north edge of the south macro row, where
 the crossbar's data and address nets reach the macro pins. Adjustments are
 now 0.40, 0.25, 0 and 0.
+
+Run ``flat`` routed globally with 79 overflows (met2 55, met3 8, met4 16),
+all vertical, in gcells that reach 50 um into the top of the south macros
+O0 and O1, where the crossbar's nets meet the macro pins; usage was 27%
+overall. The route went on with them. repair_design and repair_timing on the
+global-route parasitics then met setup with 2 endpoints inside the 0.05 ns
+margin, and hold with 0.104 ns, in 720 s. The stock script's incremental
+routes stopped on the overflow (GRT-0232) until the hook passed
+``-allow_congestion`` to them. Antenna repair then placed 2,324 diodes and
+stopped the run in its own incremental route, again with GRT-0232, after 13
+minutes. Run ``flat2`` starts from run ``flat``'s clock-tree database and
+leaves antenna repair to the detailed-routing step.

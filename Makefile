@@ -151,6 +151,7 @@ PARASITICS ?= placement
 timing:
 	mkdir -p $(WORK)/timing
 	MFU_MODE=$(MODE) ODB=$(RESULTS)/$(STAGE).odb OUT=$(WORK)/timing/$(STAGE).$(MODE) PARASITICS=$(PARASITICS) \
+		GUIDES=$(RESULTS)/route.guide \
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/report_timing.tcl \
 		2>&1 | tee $(WORK)/timing/$(STAGE).$(MODE).log
 

@@ -141,3 +141,20 @@ routes stopped on the overflow (GRT-0232) until the hook passed
 stopped the run in its own incremental route, again with GRT-0232, after 13
 minutes. Run ``flat2`` starts from run ``flat``'s clock-tree database and
 leaves antenna repair to the detailed-routing step.
+
+On run ``flat2``'s global routing (``make timing STAGE=5_1_grt
+PARASITICS=global_routing``)::
+
+   func   setup wns 0.00 ns                    hold worst -0.29 ns, tns -0.82 ns
+   shift  setup wns 0.00 ns                    hold worst -0.29 ns
+
+The hold miss is at the slow corner, from ``model_data[3]`` into
+``u_loader.beat_data[3]``: the input delay counts from the mean clock
+arrival at the port registers (2.67 ns), and this register's clock arrives at
+3.70 ns. The tree does not balance the loader's input registers with the
+other port registers, which sign-off's clock check also judges. A second,
+-0.03 ns, is a telemetry input at the fast corner. One capacitance limit is
+reached, 0.03 pF on a macro's ``dout0`` pin.
+
+Detailed routing of run ``flat2`` began with 71,825 violations after its
+first iteration (21 minutes).

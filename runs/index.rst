@@ -61,12 +61,22 @@ ideal clocks before the tree), not sign-off figures.
      - ``runs/first_pass.rst``
    * - ``flat``
      - 6 lanes, commit 3952fd2
-     - placement
-     - -6.81 (before timing repair)
-     - -8,274
-     - not reported
+     - global routing (stopped in antenna repair)
+     - -0.42 (after the tree)
+     - -3.2
+     - +0.14
+     - 79
      - not run
-     - not run
+     - 0.60 (synthesis)
+     - ``runs/first_pass.rst``
+   * - ``flat2``
+     - 6 lanes, commit f437d07 (from run ``flat``'s tree)
+     - detailed routing (running)
+     - 0.00 (global routing)
+     - 0.00
+     - -0.29 (slow corner)
+     - 79
+     - 71,825 after the first iteration
      - 0.60 (synthesis)
      - ``runs/first_pass.rst``
 

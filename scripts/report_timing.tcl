@@ -1,4 +1,4 @@
-# usage: MFU_MODE=func|shift ODB=... OUT=prefix [PARASITICS=placement|global_routing|spef SPEF_SLOW=... SPEF_FAST=...]
+# usage: MFU_MODE=func|shift ODB=... OUT=prefix [PARASITICS=placement|global_routing GUIDES=...|spef SPEF_SLOW=... SPEF_FAST=...]
 #        [CLOCKS=ideal] openroad -exit scripts/report_timing.tcl
 define_corners slow fast
 read_liberty -corner slow build/kit/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -25,6 +25,7 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   global_routing {
+    read_guides $::env(GUIDES)
     estimate_parasitics -global_routing
   }
   spef {

@@ -75,11 +75,15 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(MFU_ROOT)/flow/fastroute.tcl
-# With the layer adjustments of flow/pre_global_route.tcl, global routing kept about 80
-# gcells one track over along the south macro row's pin edge after 30 extra iterations.
-# The route goes on with them, and the detailed router's result decides.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing keeps about 80 gcells one track over where the crossbar's nets meet the
+# south macros' pins, whatever the extra iterations. The route goes on with them, and the
+# detailed router's result decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair on the global-route parasitics took 12 minutes and moved setup from -0.56 to
+# +0.03 ns (run flat2); it is left out while routing itself is being settled.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl
+export MFU_LAYER_ADJUSTMENT ?= 0.45 0.35 0.10 0.10
 # Antenna repair after global routing reroutes through the congestion code, which
 # stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes, so diodes go in after
 # detailed routing, with at most two rounds of repair and reroute.

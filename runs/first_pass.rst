@@ -156,5 +156,16 @@ other port registers, which sign-off's clock check also judges. A second,
 -0.03 ns, is a telemetry input at the fast corner. One capacitance limit is
 reached, 0.03 pF on a macro's ``dout0`` pin.
 
-Detailed routing of run ``flat2`` began with 71,825 violations after its
-first iteration (21 minutes).
+Detailed routing of run ``flat2`` did not converge. After 24 and 29 minutes
+its first two iterations left 71,825 and 41,672 violations, most of them
+shorts on met1::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Metal Spacing        0   8052      0   1348      0   1595      0
+   Short                0  26163      3   2714      0   1644     50
+
+met1 carried a third of the wire (1.42 of 4.29 m), with its global-route
+adjustment at 0.40. The run was stopped in its third iteration. Runs
+``flat3`` and ``flat4`` restart global routing from run ``flat``'s clock
+tree with adjustments of 0.45, 0.35, 0.10, 0.10 and of 0.60, 0.45, 0.20,
+0.15 on met1 to met4, without repair on the global-route parasitics.

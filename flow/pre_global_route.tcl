@@ -3,6 +3,15 @@
 foreach layer {met1 met2 met3 met4} adjustment $::env(MFU_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The tree's nets carry a double-spacing rule, which the router gives up one net at a time,
+# each after a round of extra iterations, while any gcell stays over: 53 rounds here. They
+# route at the default rule instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -169,3 +169,9 @@ adjustment at 0.40. The run was stopped in its third iteration. Runs
 ``flat3`` and ``flat4`` restart global routing from run ``flat``'s clock
 tree with adjustments of 0.45, 0.35, 0.10, 0.10 and of 0.60, 0.45, 0.20,
 0.15 on met1 to met4, without repair on the global-route parasitics.
+
+Their global routes ran into a loop that had also lengthened every earlier
+one: while any gcell stays over, the router gives up the non-default rule of
+one clock net after each round of extra iterations (GRT-0273), and the tree
+had put the rule on 53 nets. Both were restarted with the rule taken off all
+clock nets before global routing.

@@ -71,12 +71,32 @@ ideal clocks before the tree), not sign-off figures.
      - ``runs/first_pass.rst``
    * - ``flat2``
      - 6 lanes, commit f437d07 (from run ``flat``'s tree)
-     - detailed routing (running)
+     - detailed routing (stopped in the third iteration)
      - 0.00 (global routing)
      - 0.00
      - -0.29 (slow corner)
      - 79
-     - 71,825 after the first iteration
+     - 41,672 after the second iteration
+     - 0.60 (synthesis)
+     - ``runs/first_pass.rst``
+   * - ``flat3``
+     - 6 lanes, commit 7817346 (from run ``flat``'s tree)
+     - detailed routing (running at commit 49ec364)
+     - -0.42 (after the tree)
+     - -3.2
+     - +0.14
+     - 656 (five extra iterations)
+     - open
+     - 0.60 (synthesis)
+     - ``runs/first_pass.rst``
+   * - ``flat4``
+     - 6 lanes, commit 7817346 (from run ``flat``'s tree)
+     - global routing (running at commit 49ec364)
+     - -0.42 (after the tree)
+     - -3.2
+     - +0.14
+     - open
+     - open
      - 0.60 (synthesis)
      - ``runs/first_pass.rst``
 

@@ -83,7 +83,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # +0.03 ns (run flat2); it is left out while routing itself is being settled.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl
-export MFU_LAYER_ADJUSTMENT ?= 0.45 0.35 0.10 0.10
+# met1 to met4; with 0.40, 0.25, 0 and 0 the detailed router kept 41,672 violations after
+# two iterations, mostly met1 shorts, and with these 20,748 (runs flat2 and flat4)
+export MFU_LAYER_ADJUSTMENT ?= 0.60 0.45 0.20 0.15
 # Antenna repair after global routing reroutes through the congestion code, which
 # stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes, so diodes go in after
 # detailed routing, with at most two rounds of repair and reroute.

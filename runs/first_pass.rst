@@ -175,3 +175,31 @@ one: while any gcell stays over, the router gives up the non-default rule of
 one clock net after each round of extra iterations (GRT-0273), and the tree
 had put the rule on 53 nets. Both were restarted with the rule taken off all
 clock nets before global routing.
+
+With five extra iterations and the rule taken off, global routing of runs
+``flat3`` and ``flat4`` took 68 s and more after 470 s of pin access, and
+ended with 656 and 5,113 overflows (usage 31% and 42%, the second with the
+narrower capacity). The detailed router's first two iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - met1 to met4 adjustments
+     - violations after iteration 0
+     - after iteration 1
+   * - ``flat2``
+     - 0.40, 0.25, 0, 0
+     - 71,825
+     - 41,672
+   * - ``flat3``
+     - 0.45, 0.35, 0.10, 0.10
+     - stopped at 80% with 38,541
+     - not run
+   * - ``flat4``
+     - 0.60, 0.45, 0.20, 0.15
+     - 47,503
+     - 20,748
+
+met1 shorts fell from 30,669 to 15,390 in iteration 0 with the wider met1
+adjustment. Run ``flat3`` was stopped to give run ``flat4`` the cores.

@@ -81,7 +81,7 @@ ideal clocks before the tree), not sign-off figures.
      - ``runs/first_pass.rst``
    * - ``flat3``
      - 6 lanes, commit 7817346 (from run ``flat``'s tree)
-     - detailed routing (running at commit 49ec364)
+     - detailed routing (stopped in iteration 0)
      - -0.42 (after the tree)
      - -3.2
      - +0.14
@@ -91,12 +91,12 @@ ideal clocks before the tree), not sign-off figures.
      - ``runs/first_pass.rst``
    * - ``flat4``
      - 6 lanes, commit 7817346 (from run ``flat``'s tree)
-     - global routing (running at commit 49ec364)
+     - detailed routing (running)
      - -0.42 (after the tree)
      - -3.2
      - +0.14
-     - open
-     - open
+     - 5,113 (five extra iterations)
+     - 20,748 after iteration 1
      - 0.60 (synthesis)
      - ``runs/first_pass.rst``
 

@@ -203,3 +203,14 @@ narrower capacity). The detailed router's first two iterations:
 
 met1 shorts fell from 30,669 to 15,390 in iteration 0 with the wider met1
 adjustment. Run ``flat3`` was stopped to give run ``flat4`` the cores.
+
+Its third iteration left 18,569, still 10,737 of them met1 shorts, so the
+router is not converging. Cell area in 50 um bins of run ``flat4``'s global
+routing shows why: 15 bins are over 70% and 105 over 60%, all in the middle
+of the spine (x 650 to 1,450 um, y 500 to 800 um), up to 83%, where the
+crossbar, the fetch and the lanes meet, although the placer's target density
+was 0.5. Repair, the tree and hold buffers added 7,000 cells after global
+placement, most of them there. A final density of 68% routed clean on
+met1 to met4 in an earlier sky130hd block and 74% did not. The next placement
+needs a lower target density or cell padding in the spine; the die has room,
+with 46% utilization overall.

@@ -214,3 +214,13 @@ placement, most of them there. A final density of 68% routed clean on
 met1 to met4 in an earlier sky130hd block and 74% did not. The next placement
 needs a lower target density or cell padding in the spine; the die has room,
 with 46% utilization overall.
+
+The fourth iteration then brought run ``flat4`` to 4,219 violations (2,020
+met1 shorts), and detailed routing went on past this record.
+
+Run ``flat5`` placed run ``flat``'s floorplan again with a target density of
+0.40 and one site of padding on each side of every cell. After repair_design
+no 50 um bin was over 70% (7 over 60%, against 44 for run ``flat``), and
+after the clock tree 3 bins were over 70%, the highest 75%. Setup after the
+tree was -0.86 ns (TNS -64 ns) against -0.42 ns for run ``flat``, with hold
+at +0.14 ns: the spread lengthens the command path. It was not routed.

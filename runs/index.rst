@@ -96,7 +96,17 @@ ideal clocks before the tree), not sign-off figures.
      - -3.2
      - +0.14
      - 5,113 (five extra iterations)
-     - 20,748 after iteration 1
+     - 4,219 after iteration 3
+     - 0.60 (synthesis)
+     - ``runs/first_pass.rst``
+   * - ``flat5``
+     - 6 lanes, commit 7f3b8f2 with density 0.40 and padding 1
+     - clock tree
+     - -0.86
+     - -64
+     - +0.14
+     - not run
+     - not run
      - 0.60 (synthesis)
      - ``runs/first_pass.rst``
 

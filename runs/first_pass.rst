@@ -224,3 +224,16 @@ no 50 um bin was over 70% (7 over 60%, against 44 for run ``flat``), and
 after the clock tree 3 bins were over 70%, the highest 75%. Setup after the
 tree was -0.86 ns (TNS -64 ns) against -0.42 ns for run ``flat``, with hold
 at +0.14 ns: the spread lengthens the command path. It was not routed.
+
+Later iterations gave 978, 825 and 779 violations (iterations 5 to 7, about
+five minutes each). The router's report after iteration 5 places them in the
+middle of the spine (x 1,500 to 1,700 um, y 800 to 1,000 um) and in shorts
+with the obstructions of macro O0 near its west-side pins, for example::
+
+   violation type: Short
+       srcs: inst:g_bank\[6\].u_bank.u_macro net:net2716
+       bbox = (1704.8300, 296.1800) - (1705.1500, 296.4400) on Layer met1
+
+Of the 779 after iteration 7, 527 are shorts (298 on met1) and 190 metal
+spacing. Detailed routing was still running when this record was written,
+with no GDS yet.

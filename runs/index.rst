@@ -96,7 +96,7 @@ ideal clocks before the tree), not sign-off figures.
      - -3.2
      - +0.14
      - 5,113 (five extra iterations)
-     - 4,219 after iteration 3
+     - 779 after iteration 7
      - 0.60 (synthesis)
      - ``runs/first_pass.rst``
    * - ``flat5``

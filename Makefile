@@ -28,9 +28,10 @@ all: gds
 INPUTS_kit := scripts/kit_setup.py
 INPUTS_synth := $(STAMPS)/kit.hash design.json $(VERILOG_FILES) flow/mfu.sdc
 INPUTS_floorplan := $(STAMPS)/synth.hash flow/floorplan.py flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
-INPUTS_place := $(STAMPS)/floorplan.hash flow/post_global_place.tcl flow/fanout_tree.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
-INPUTS_cts := $(STAMPS)/place.hash flow/pre_cts.tcl flow/tie_padding.tcl flow/macro_clocks.tcl flow/post_cts.tcl
-INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl flow/tie_padding.tcl
+INPUTS_place := $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/fanout_tree.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
+INPUTS_cts := $(STAMPS)/place.hash flow/pre_cts.tcl flow/tie_padding.tcl flow/macro_clocks.tcl flow/post_cts.tcl \
+	flow/clock_sinks.tcl flow/fetch_skew.tcl flow/port_buffers.tcl
+INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/tie_padding.tcl
 INPUTS_gds := $(STAMPS)/route.hash flow/pre_final_report.tcl
 
 $(STAMPS)/synth.hash: $(STAMPS)/kit.hash
@@ -52,7 +53,7 @@ config_sections = awk '/^\# ($(SECTIONS))$$/ {keep = ($$0 ~ /^\# ($(1))$$/)} kee
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); echo "$(VERILOG_FILES)"; $(if $(SECTIONS_$*),$(call config_sections,$(SECTIONS_$*));) } \
+	@{ sha256sum $(INPUTS_$*); echo "$(VERILOG_FILES) $(PLACE_OVERRIDES)"; $(if $(SECTIONS_$*),$(call config_sections,$(SECTIONS_$*));) } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
@@ -79,7 +80,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 
 # placement, global first
 $(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) $(PLACE_OVERRIDES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 place: $(STAMPS)/place.done
@@ -116,7 +117,10 @@ $(STAMPS)/eco.done: FORCE
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# CI: through global placement, then the placed design against its constraints and floorplan
+# CI: through global placement, then the placed design against its constraints and floorplan.
+# Timing-driven placement takes over an hour at this size, so CI places by wirelength
+# alone: its checks read constraints, macros, supplies, pins and chains, not timing.
+ci-flow: PLACE_OVERRIDES = GPL_TIMING_DRIVEN=0
 ci-flow: $(STAMPS)/global_place.done
 	MFU_PLACED=$(RESULTS)/3_3_place_gp.odb MFU_SDC=flow/mfu.sdc \
 		SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" openroad -exit -no_splash -threads $(NUM_CORES) flow/check_placed.tcl \

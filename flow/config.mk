@@ -61,10 +61,15 @@ export POST_FLOORPLAN_TCL = $(wildcard $(MFU_ROOT)/flow/scan_replace.tcl)
 export PLACE_DENSITY = 0.40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-# Timing-driven placement runs repair_design inside the placer, which had not passed
-# its first tenth of the nets after 30 minutes with scan in place. Repair runs once
-# after placement instead.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement runs repair_design and the timer inside the placer. With the
+# nets of thousands of loads in it, its first repair had not passed a tenth of the nets
+# after 30 minutes; with them held out (pre_global_place.tcl) the step took 68 minutes
+# at 4 threads. The placed design then read a worst setup slack of -0.59 ns and a TNS
+# of -1.05 ns (ideal clocks, placement parasitics, slow corner), against -8.73 and
+# -9,641 ns for run flat6's wirelength-driven placement, whose lanes spread over most of
+# the spine's width (run tdp).
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(MFU_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MFU_ROOT)/flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(MFU_ROOT)/flow/tie_padding.tcl
 
@@ -77,7 +82,16 @@ export PRE_CTS_TCL = $(MFU_ROOT)/flow/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export POST_CTS_TCL = $(MFU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.05
+# Run flat6's worst path read 0.34 ns worse at sign-off than on the flow's global-route
+# parasitics after repair, so repair aims past zero.
+export SETUP_SLACK_MARGIN = 0.20
+# clock_sinks.tcl: sinks further than this (um) from their leaf buffer move to the nearest
+# leaf buffer of the same tree
+export MFU_CLOCK_SINK_REACH = 120
+# fetch_skew.tcl: the delay cell ahead of the fetch's SRAM-side registers, and the most
+# clock pins behind one cell
+export MFU_FETCH_SKEW_CELL = sky130_fd_sc_hd__clkdlybuf4s50_2
+export MFU_FETCH_SKEW_GROUP = 12
 
 # routing
 export MIN_ROUTING_LAYER = met1
@@ -92,12 +106,18 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step
 # +0.03 ns (run flat2).
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/post_global_route.tcl
+# Repair at global route aims below the slew and capacitance limits by these percentages
+# (pre_global_route.tcl): run flat6's sign-off extraction found 489 pins over the slew
+# limit at the slow corner, most on nets that the flow's estimate had within it.
+export MFU_GRT_SLEW_MARGIN ?= 30
+export MFU_GRT_CAP_MARGIN ?= 20
 # met1 to met4; with 0.40, 0.25, 0 and 0 the detailed router kept 41,672 violations after
 # two iterations, mostly met1 shorts, and with these 20,748 (runs flat2 and flat4)
 export MFU_LAYER_ADJUSTMENT ?= 0.60 0.45 0.20 0.15
-# Antenna repair after global routing reroutes through the congestion code, which
-# stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes, so diodes go in after
-# detailed routing, with at most two rounds of repair and reroute.
+# The stock antenna repair after global routing reroutes without -allow_congestion, which
+# stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes; the repair runs in
+# post_global_route.tcl instead, and detailed routing adds at most two rounds.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Run flat6's detailed routing stopped at this iteration, with 461 violations left (at

@@ -1,5 +1,10 @@
 # the SRAMs' clock pins join the register tree (pre_cts.tcl)
 source [file join [file dirname [info script]] macro_clocks.tcl]
+# far sinks to their nearest leaf buffer, then the fetch registers' useful skew
+source [file join [file dirname [info script]] clock_sinks.tcl]
+source [file join [file dirname [info script]] fetch_skew.tcl]
+# scan_in ports that scan stitching added after port buffering get their buffer here
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -1,3 +1,10 @@
+# the nets that pre_global_place.tcl held out of the placer's repair are released
+if {[info exists ::mfu_placer_held_nets]} {
+  foreach name $::mfu_placer_held_nets {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 0
+  }
+}
+
 set stitch [file join [file dirname [info script]] scan_stitch.tcl]
 if {[file exists $stitch]} {
   source $stitch

@@ -15,6 +15,24 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The SRAM's LEF leaves a ring of 0.62 um inside its outline open on met1 and met2,
+# where its layout has metal: on run flat6 the router put wires there, which gave 167
+# met1 and met2 shorts, 1,409 LVS faults and 381 m1.2 and m2.2 markers of the kit's
+# deck. Each macro's whole outline is blocked on met1 and met2; its pins lie on met3
+# and met4.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer {met1 met2} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# repair_design at this stage aims below the limits by the configured margins
+set ::env(SLEW_MARGIN) $::env(MFU_GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(MFU_GRT_CAP_MARGIN)
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -816,6 +816,19 @@ Units and pins
 Signals route on met1 to met4 only. The telemetry corridor runs west to east on
 met3 and crosses the north-south bank buses, which use met2 and met4.
 
+The table above is where the units belong. The flow places the cells by timing
+(timing-driven global placement, ``flow/pre_global_place.tcl``) and does not
+hold any unit to its place by a region. Placed by wirelength alone (run
+``flat6``), each lane's registers spread over most of the spine's width, and a
+lane's queue head reached the fetch's far write-data registers through 2.2 mm
+of wire. A trial with one placement region for each lane stopped in the placer
+(GPL-0301: region utilization over 100%), so regions are not in the flow.
+
+The SRAM's LEF leaves a ring 0.62 um wide inside its outline open on met1 and
+met2, where the macro's layout has metal. The flow blocks each macro's whole
+outline on met1 and met2 before global routing (``flow/pre_global_route.tcl``);
+the macro's pins lie on met3 and met4.
+
 Power grid
 ----------
 
@@ -860,6 +873,18 @@ and then puts each on the register tree's leaf net nearest to it
 tree with the clock gates, which the tree builder balances against the
 registers coarsely: on run ``flat4`` the SRAMs were clocked 2 ns before the
 registers (``runs/first_pass.rst``).
+
+After the tree is built, a register more than 120 um from its leaf buffer
+moves to the nearest leaf buffer of the same tree (``flow/clock_sinks.tcl``):
+on run ``flat6`` the tree builder left 77 such sinks, one 858 um away, and 37
+clock pins over the 150 ps slew limit.
+
+The flow adds no useful skew. Run ``flat7`` fed the fetch's SRAM-side
+registers through a delay cell of about 0.9 ns, since on run ``flat6``'s
+wirelength-driven placement they ended the worst setup paths; that clocked the
+address flops 0.9 ns after their SRAM, against the balance that this section
+asks for, and the timing-driven placement left those paths with slack, so the
+step was taken out.
 
 The constraints are read again after the trees are built, so that the port
 budgets count from the real mean clock arrival at the port registers rather

@@ -88,10 +88,6 @@ export SETUP_SLACK_MARGIN = 0.20
 # clock_sinks.tcl: sinks further than this (um) from their leaf buffer move to the nearest
 # leaf buffer of the same tree
 export MFU_CLOCK_SINK_REACH = 120
-# fetch_skew.tcl: the delay cell ahead of the fetch's SRAM-side registers, and the most
-# clock pins behind one cell
-export MFU_FETCH_SKEW_CELL = sky130_fd_sc_hd__clkdlybuf4s50_2
-export MFU_FETCH_SKEW_GROUP = 12
 
 # routing
 export MIN_ROUTING_LAYER = met1
@@ -112,9 +108,13 @@ export POST_GLOBAL_ROUTE_TCL = $(MFU_ROOT)/flow/post_global_route.tcl
 # limit at the slow corner, most on nets that the flow's estimate had within it.
 export MFU_GRT_SLEW_MARGIN ?= 30
 export MFU_GRT_CAP_MARGIN ?= 20
-# met1 to met4; with 0.40, 0.25, 0 and 0 the detailed router kept 41,672 violations after
-# two iterations, mostly met1 shorts, and with these 20,748 (runs flat2 and flat4)
-export MFU_LAYER_ADJUSTMENT ?= 0.60 0.45 0.20 0.15
+# met1 to met4. With 0.40, 0.25, 0 and 0 the detailed router kept 41,672 violations after
+# two iterations, mostly met1 shorts, and with 0.60, 0.45, 0.20 and 0.15 20,748 (runs
+# flat2 and flat4). With the latter, run flat7's global route kept 1,425 gcell edges
+# over, and sent long nets across an SRAM on met1 (net3024 over g_bank[5]); all 414
+# violations left after 30 iterations of detailed routing were those nets' shorts with
+# the macro. Lower adjustments leave the global router the capacity to go round.
+export MFU_LAYER_ADJUSTMENT ?= 0.45 0.35 0.10 0.10
 # The stock antenna repair after global routing reroutes without -allow_congestion, which
 # stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes; the repair runs in
 # post_global_route.tcl instead, and detailed routing adds at most two rounds.

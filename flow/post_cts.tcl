@@ -1,8 +1,7 @@
 # the SRAMs' clock pins join the register tree (pre_cts.tcl)
 source [file join [file dirname [info script]] macro_clocks.tcl]
-# far sinks to their nearest leaf buffer, then the fetch registers' useful skew
+# far sinks to their nearest leaf buffer
 source [file join [file dirname [info script]] clock_sinks.tcl]
-source [file join [file dirname [info script]] fetch_skew.tcl]
 # scan_in ports that scan stitching added after port buffering get their buffer here
 source [file join [file dirname [info script]] port_buffers.tcl]
 

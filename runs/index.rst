@@ -129,6 +129,47 @@ ideal clocks before the tree), not sign-off figures.
      - not run
      - not measured
      - ``runs/signoff_flat6.rst``
+   * - ``flat7``
+     - 6 lanes, commit df9e71c (from run ``flat6``'s placement)
+     - GDS and a whole sign-off run
+     - -0.430 (sign-off, routed)
+     - -54.6 (sign-off)
+     - +0.063 (sign-off)
+     - 1,425 (five extra iterations)
+     - 642 after the antenna reroutes (router); 250 router markers and 260 DRC
+       markers at sign-off
+     - 0.859 (sign-off)
+     - ``runs/second_pass.rst``
+   * - ``tdp``
+     - 6 lanes, commit df9e71c's timing-driven placement (from run ``flat6``'s floorplan)
+     - placement
+     - -0.59 (ideal clocks, before timing repair)
+     - -1.05
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``runs/second_pass.rst``
+   * - ``lanes``
+     - 6 lanes, one placement region per lane (from run ``flat6``'s floorplan)
+     - stopped in global placement (GPL-0301)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``runs/second_pass.rst``
+   * - ``flat8``
+     - 6 lanes, commit a583f6d (from run ``tdp``'s placement)
+     - detailed routing (running at this commit)
+     - +0.150 (global route, after repair)
+     - 0.0
+     - +0.150 (global route, after repair)
+     - 181 (five extra iterations)
+     - not yet
+     - not measured
+     - ``runs/second_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks
@@ -138,4 +179,6 @@ Other records: ``runs/cycle_model.rst`` (schedule and port occupancy),
 ``runs/lane_count.rst`` (cell counts and the choice of six lanes),
 ``runs/accuracy.rst`` (fixed-point accuracy against double precision),
 ``runs/first_pass.rst`` (repair, the command path, constraints, global routing,
-the clock tree), ``runs/signoff_flat6.rst`` (the first whole sign-off run).
+the clock tree), ``runs/signoff_flat6.rst`` (the first whole sign-off run),
+``runs/second_pass.rst`` (routing fixes, timing-driven placement, the second
+whole sign-off run).

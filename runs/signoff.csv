@@ -4,19 +4,19 @@ mfu,bench_lanes,6
 mfu,bench_model_cycles,1772
 mfu,bench_workload_end_ns,290906
 mfu,bench_workload_start_ns,491
-mfu,cell_area_um2,832715
+mfu,cell_area_um2,858995
 mfu,core_area_um2,4.62631e+06
 mfu,die_area_um2,4.73881e+06
 mfu,die_aspect_ratio,1.6
-mfu,excepted_endpoints,7468
+mfu,excepted_endpoints,7484
 mfu,exceptions,10
-mfu,hold_slack_ns,0.110944
+mfu,hold_slack_ns,0.063416
 mfu,max_delays_ns,12.5
 mfu,model_cycles_allowed,1800
 mfu,model_cycles_spare,28
 mfu,period_ns,12.5
-mfu,power_mw,131.949
-mfu,setup_slack_ns,-0.888097
+mfu,power_mw,133.168
+mfu,setup_slack_ns,-0.429653
 mfu,synth_cells,79614
-mfu,timed_endpoints,59797
-mfu,wire_length_um,5.09465e+06
+mfu,timed_endpoints,59805
+mfu,wire_length_um,5.22808e+06

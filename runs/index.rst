@@ -162,12 +162,22 @@ ideal clocks before the tree), not sign-off figures.
      - ``runs/second_pass.rst``
    * - ``flat8``
      - 6 lanes, commit a583f6d (from run ``tdp``'s placement)
-     - detailed routing (running at this commit)
-     - +0.150 (global route, after repair)
-     - 0.0
-     - +0.150 (global route, after repair)
+     - GDS and a whole sign-off run
+     - -0.064 (sign-off, routed)
+     - -0.235 (sign-off)
+     - met (sign-off)
      - 181 (five extra iterations)
-     - not yet
+     - 0 after the antenna reroutes (router); sign-off's routing and LVS pass
+     - not measured
+     - ``runs/second_pass.rst``
+   * - ``flat8e``
+     - ECO on run ``flat8`` (``make eco``)
+     - stopped by hand in detailed routing (805,966 violations)
+     - +0.09 (flow's extraction, before repair)
+     - 0.0
+     - +0.05
+     - not run
+     - not run
      - not measured
      - ``runs/second_pass.rst``
 

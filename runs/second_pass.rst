@@ -182,11 +182,50 @@ adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4 in place of 0.60, 0.45,
        met3 13, met4 55)
    * - antenna repair after global routing
      - 1,962 violations, five rounds, 21,174 diodes, 11 nets left
+   * - detailed route (53.6 min, 14 threads)
+     - 0 violations at iteration 6 (53,699 at iteration 0); two antenna
+       rounds (9 nets, 368 diodes; then 43 diodes) and their reroutes ended at
+       0 violations, with 1 antenna net left
+   * - GDS
+     - ``6_final.gds``
+
+Whole sign-off of run flat8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mfu.toml -D variant=flat8 --record -j 8`` (signoff
+1.6d), then the project's own scripts as for run ``flat7``. The checks that
+moved, in the tool's words (lists shortened)::
+
+   fail setup/func/ss_100C_1v60: -0.064405 ns (at least 0), g_lane[4].u_lane.head[1]$_DFFE_PN0P_/Q to u_fetch.macro_data[28]$_DFFE_PN0P_/D; 7 of 26142 endpoints miss, by 0.2346 ns in all
+   fail nets: 1 nets break an antenna rule: net17231 on met3 at u_telemetry.west_data[41]$_DFF_P_/D (ratio 5912.75, at most 5912.36)
+   fail slew/func/ss_100C_1v60: 745 pins over; worst ANTENNA_408/DIODE 1.998 ns (at most 1.5), ANTENNA_406/DIODE 1.998 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 25 pins over; worst place17172/X 260 fF (at most 198.7), place17204/X 256.7 fF (at most 198.7)
+   fail port_skew/func/ss_100C_1v60/core_clk: 1.5291 ns (at most 0.5), g_lane[5].u_lane.partial1[147]$_DFF_P_/CLK at 6.277, mean 4.748; 6 of 151 port registers over
+   fail slew/func/tt_025C_1v80: 405.05 ps (at most 150), u_core_registers.result_stalled$_DFF_PN0_/CLK; 6 of 10614 pins over
+   fail pending/*: nothing fails under the pending row mfu:routing: remove the row
+   fail pending/*: nothing fails under the pending row mfu:lvs: remove the row
+
+Routing and LVS pass: with the lower layer adjustments the global router left
+the SRAMs alone. Setup misses by 64 ps on 7 endpoints, all from lane 4's queue
+head. The slew and capacitance misses sit on nets that the antenna repair after
+global routing loaded with diodes (its 30% margin placed 21,174 of them, twice
+run ``flat7``'s number), driven by buffers that the placer's own repair added
+(``place*``). The port-skew misses are registers behind the lanes' clock gates that the
+check counts as port registers (``g_lane[5].u_lane.partial1[147]``, 1.53 ns
+after the mean arrival at the slow corner); which port path each is on was not
+read; the slew misses are 6 clock pins on trunk and gate
+nets, which the move of far sinks (leaf nets only) does not reach.
+
+The ECO on run ``flat8`` (``make eco FLOW_VARIANT=flat8e ECO_FROM=flat8``)
+read setup +0.09 ns and hold +0.05 ns on its own extraction before repair, rerouted 355
+changed nets and the 907 nets with a corner into an extended end point, and
+then began detailed routing at 805,966 violations after the first iteration
+(798,528 after the second). It was stopped by hand; the cause is not known.
 
 Pictures
 --------
 
-``runs/layout.png`` is run ``flat7`` after detailed routing, before fill;
+``runs/layout.png`` is run ``flat8`` after detailed routing, before fill;
 ``runs/placement_tdp.png`` is run ``tdp``'s placed database. Both are drawn by
 ``scripts/layout_picture.py`` (macros blue, pair channels orange, cells green,
 pins red).

@@ -4,19 +4,19 @@ mfu,bench_lanes,6
 mfu,bench_model_cycles,1772
 mfu,bench_workload_end_ns,290906
 mfu,bench_workload_start_ns,491
-mfu,cell_area_um2,858995
+mfu,cell_area_um2,844794
 mfu,core_area_um2,4.62631e+06
 mfu,die_area_um2,4.73881e+06
 mfu,die_aspect_ratio,1.6
-mfu,excepted_endpoints,7484
+mfu,excepted_endpoints,7478
 mfu,exceptions,10
-mfu,hold_slack_ns,0.063416
+mfu,hold_slack_ns,0.074607
 mfu,max_delays_ns,12.5
 mfu,model_cycles_allowed,1800
 mfu,model_cycles_spare,28
 mfu,period_ns,12.5
-mfu,power_mw,133.168
-mfu,setup_slack_ns,-0.429653
+mfu,power_mw,131.074
+mfu,setup_slack_ns,-0.064405
 mfu,synth_cells,79614
-mfu,timed_endpoints,59805
-mfu,wire_length_um,5.22808e+06
+mfu,timed_endpoints,59802
+mfu,wire_length_um,4.94549e+06

@@ -165,10 +165,10 @@ ideal clocks before the tree), not sign-off figures.
      - GDS and a whole sign-off run
      - -0.064 (sign-off, routed)
      - -0.235 (sign-off)
-     - met (sign-off)
+     - +0.075 (sign-off)
      - 181 (five extra iterations)
-     - 0 after the antenna reroutes (router); sign-off's routing and LVS pass
-     - not measured
+     - 0 after the antenna reroutes (router); sign-off's routing, LVS and DRC pass
+     - 0.845 (sign-off)
      - ``runs/second_pass.rst``
    * - ``flat8e``
      - ECO on run ``flat8`` (``make eco``)

@@ -193,8 +193,17 @@ Whole sign-off of run flat8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/mfu.toml -D variant=flat8 --record -j 8`` (signoff
-1.6d), then the project's own scripts as for run ``flat7``. The checks that
-moved, in the tool's words (lists shortened)::
+1.6d), then the project's own scripts as for run ``flat7`` (scan shift PASS,
+10,608 flops in 10 chains; floorplan check 0 failures; four-state check PASS).
+Its verdict line::
+
+   SIGNOFF FAIL mfu (not signed off): 21 passed; failed: routing, antenna, drc, lvs; open: rtl, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Routing, DRC and LVS failed only on their pending rows, with nothing left under
+them ("nothing fails under the pending row ... remove the row"); the rows are
+removed. Antenna failed because its row had been removed after run ``flat7``;
+it is listed again. Hold is +0.075 ns and power 131.1 mW (``runs/signoff.csv``).
+The checks that moved, in the tool's words (lists shortened)::
 
    fail setup/func/ss_100C_1v60: -0.064405 ns (at least 0), g_lane[4].u_lane.head[1]$_DFFE_PN0P_/Q to u_fetch.macro_data[28]$_DFFE_PN0P_/D; 7 of 26142 endpoints miss, by 0.2346 ns in all
    fail nets: 1 nets break an antenna rule: net17231 on met3 at u_telemetry.west_data[41]$_DFF_P_/D (ratio 5912.75, at most 5912.36)
@@ -204,8 +213,9 @@ moved, in the tool's words (lists shortened)::
    fail slew/func/tt_025C_1v80: 405.05 ps (at most 150), u_core_registers.result_stalled$_DFF_PN0_/CLK; 6 of 10614 pins over
    fail pending/*: nothing fails under the pending row mfu:routing: remove the row
    fail pending/*: nothing fails under the pending row mfu:lvs: remove the row
+   fail pending/*: nothing fails under the pending row mfu:drc: remove the row
 
-Routing and LVS pass: with the lower layer adjustments the global router left
+Routing, LVS and DRC pass: with the lower layer adjustments the global router left
 the SRAMs alone. Setup misses by 64 ps on 7 endpoints, all from lane 4's queue
 head. The slew and capacitance misses sit on nets that the antenna repair after
 global routing loaded with diodes (its 30% margin placed 21,174 of them, twice

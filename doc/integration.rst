@@ -79,10 +79,10 @@ interface as that clock arrives at the block's pin. A chip that divides
 ``core_clk`` with an enable. In shift mode every clock runs at 20 MHz.
 
 The block's trees add their own latency, which the chip's clock tree must
-allow for at the pins. On run ``flat6``'s routed layout sign-off measured a
-mean arrival at the registers of 4.80, 2.63 and 1.70 ns for ``core_clk`` at
-the slow, typical and fast corners, 0.91, 0.52 and 0.35 ns for ``apb_pclk``
-and 2.38, 1.33 and 0.85 ns for ``tlm_clk`` (``runs/signoff_flat6.rst``). The
+allow for at the pins. On run ``flat8``'s routed layout sign-off measured a
+mean arrival at the registers of 4.75, 2.61 and 1.71 ns for ``core_clk`` at
+the slow, typical and fast corners, 0.85, 0.49 and 0.33 ns for ``apb_pclk``
+and 2.62, 1.46 and 0.93 ns for ``tlm_clk`` (``runs/second_pass.rst``). The
 block is not signed off, so these figures may still move.
 
 Resets
@@ -208,10 +208,10 @@ synchronizers are on no chain.
      - length
    * - 0 to 7
      - ``core_clk``
-     - 1,284 (chains 0 to 2) and 1,283 (chains 3 to 7), run ``flat6``
+     - 1,284 (chains 0 to 2) and 1,283 (chains 3 to 7), runs ``flat6`` and ``flat8``
    * - 8
      - ``apb_pclk``
-     - 83, run ``flat6``
+     - 83, runs ``flat6`` and ``flat8``
    * - 9
      - ``tlm_clk``
      - 258

@@ -180,6 +180,16 @@ ideal clocks before the tree), not sign-off figures.
      - not run
      - not measured
      - ``runs/second_pass.rst``
+   * - ``flat8d``
+     - run ``flat8``'s routed database, unchanged
+     - one detailed-routing iteration (diagnosis)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not measured
+     - ``runs/second_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks

@@ -230,7 +230,14 @@ The ECO on run ``flat8`` (``make eco FLOW_VARIANT=flat8e ECO_FROM=flat8``)
 read setup +0.09 ns and hold +0.05 ns on its own extraction before repair, rerouted 355
 changed nets and the 907 nets with a corner into an extended end point, and
 then began detailed routing at 805,966 violations after the first iteration
-(798,528 after the second). It was stopped by hand; the cause is not known.
+(798,528 after the second). It was stopped by hand. A diagnosis run
+(``flat8d``) loaded run ``flat8``'s routed database, removed the fill cells and
+ran one iteration of detailed routing with nothing else changed: 0 violations
+and no DRT-1010. The ECO's failures on runs ``flat6`` and ``flat8`` therefore
+come from its own edits (repair, legalization with the unchanged cells locked,
+incremental global routing, the destroyed wires), not from the routed
+databases; the corner-extension step rests on run ``flat6``'s error list and is
+not shown to be the cure.
 
 Pictures
 --------

@@ -32,7 +32,10 @@ export SYNTH_HDL_FRONTEND = slang
 # the next unit's logic, and 846 nets behind them broke the slew limit after repair,
 # which skips constant nets. Flat synthesis gave 79,622 cells against 99,429.
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS = -noabc
+# -nofsm keeps each state machine in the RTL's own encoding, so that the final netlist's
+# state registers match the RTL's one for one in the sign-off's comparison with the RTL;
+# with recoding (run flat8) 2,416 of 10,977 registers' next states differed from it.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12500

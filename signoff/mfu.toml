@@ -84,3 +84,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan and the chains are stitched after global placement"
+
+# registers that flat synthesis does not keep under their RTL names (runs rtltest, flat9)
+[[retimed]]
+registers = ["g_lane[5].u_lane.partial1[47]", "g_lane[5].u_lane.partial1[44]", "g_lane[4].u_lane.partial1[47]", "g_lane[4].u_lane.partial1[44]", "g_lane[3].u_lane.partial1[47]", "g_lane[3].u_lane.partial1[44]", "g_lane[2].u_lane.partial1[47]", "g_lane[2].u_lane.partial1[44]", "g_lane[1].u_lane.partial1[47]", "g_lane[1].u_lane.partial1[44]", "g_lane[0].u_lane.partial1[47]", "g_lane[0].u_lane.partial1[44]", "solver_command[38]", "solver_command[18]", "solver_command[11]", "solver_command[10]", "g_bank[1].u_bank.write_data[31]", "u_fetch.stage2[239]", "g_bank[2].u_bank.write_data[23]", "g_lane[4].u_lane.partial1[87]", "g_lane[5].u_lane.partial1[87]", "g_lane[3].u_lane.partial1[87]", "g_lane[2].u_lane.partial1[87]", "g_lane[1].u_lane.partial1[87]", "g_lane[0].u_lane.partial1[87]", "solver_command[84]", "solver_command[78]", "solver_command[75]", "solver_command[14]", "solver_command[13]", "solver_command[12]", "u_reciprocal.seed[10]", "command[103]", "command[104]", "command[105]", "g_lane[0].u_lane.step_next[51]", "g_lane[0].u_lane.step_next[52]", "u_fetch.stage2[166]", "g_lane[0].u_lane.step[52]", "u_fetch.stage2[165]", "g_bank[3].u_bank.write_data[23]", "g_bank[3].u_bank.write_data[29]", "g_bank[2].u_bank.write_data[29]", "g_bank[1].u_bank.write_data[23]", "g_bank[1].u_bank.write_data[29]", "g_bank[0].u_bank.write_data[23]", "g_bank[0].u_bank.write_data[29]", "g_lane[0].u_lane.step[51]", "command[150]", "u_fetch.stage1[239]", "g_bank[3].u_bank.write_data[31]", "g_bank[2].u_bank.write_data[31]", "g_bank[0].u_bank.write_data[31]", "u_fetch.stage1[166]", "u_fetch.stage1[165]"]
+reason = "flat synthesis (Yosys opt_merge and opt_dff) keeps one register where several have the same next state and none where a register holds a constant: copies of the sign bit in the fetch's write data and pipeline, and in the solver's commands, bits of the lanes' partial-product rows and one bit of the reciprocal's seed; which of the two happened to each register was not read"

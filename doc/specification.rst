@@ -641,7 +641,14 @@ except the six flops of the three reset synchronizers. Chain ``i`` runs from
      - ``tlm_clk``
      - the 258 flops of the telemetry pass-through and nothing else
 
-No chain ends on the first flop of an ``mfu_synchronizer``. The reset
+No chain ends on the first flop of an ``mfu_synchronizer``. Each core chain
+begins and ends on a flop without a clock gate in its clock path, the nearest
+such flop to the chain's own first and last place, taken in exchange from
+another chain where needed so that the lengths stay balanced
+(``flow/scan_stitch.tcl``). A chain's end flops sit on the scan ports' paths,
+whose registers must lie within 0.5 ns of the clock's mean arrival; behind a
+lane's clock gate they were up to 1.53 ns late at the slow corner (run
+``flat8``). The reset
 synchronizers stay off the chains because ``test_mode`` bypasses them. With
 ``test_mode`` high each domain's reset comes straight from its pin, so that the
 tester controls it. The scan check expects exactly those six flops outside the
@@ -829,6 +836,13 @@ met2, where the macro's layout has metal. The flow blocks each macro's whole
 outline on met1 and met2 before global routing (``flow/pre_global_route.tcl``);
 the macro's pins lie on met3 and met4.
 
+Antenna diodes go in after global routing, against 70% of each ratio limit, and
+the design is then repaired again for slew, capacitance and setup with the
+diodes' load in (``flow/post_global_route.tcl``). On run ``flat8`` the diodes
+came after the last repair, and sign-off found 745 pins over the slew limit on
+the nets that they load. The detailed router adds up to four rounds of its own
+repair.
+
 Power grid
 ----------
 
@@ -877,7 +891,10 @@ registers (``runs/first_pass.rst``).
 After the tree is built, a register more than 120 um from its leaf buffer
 moves to the nearest leaf buffer of the same tree (``flow/clock_sinks.tcl``):
 on run ``flat6`` the tree builder left 77 such sinks, one 858 um away, and 37
-clock pins over the 150 ps slew limit.
+clock pins over the 150 ps slew limit. A register that the tree builder left on
+a trunk net of its tree moves to the nearest leaf buffer of that tree too, so
+that it is clocked with the leaves: on run ``flat8`` one such clock pin read
+405 ps of slew at the typical corner. Clock gates on trunk nets stay.
 
 The flow adds no useful skew. Run ``flat7`` fed the fetch's SRAM-side
 registers through a delay cell of about 0.9 ns, since on run ``flat6``'s
@@ -973,3 +990,12 @@ the last 16 shifts; a four-state simulation in which no control output is
 unknown after reset; and a check of the placed or final design against the
 floorplan and scan rules of this document, which also traces each telemetry
 bit through exactly two flops. Sign-off is ``signoff run signoff/mfu.toml``.
+
+Synthesis keeps every state machine in the RTL's own encoding (Yosys ``synth
+-nofsm``), so that the sign-off's comparison of the final netlist with the RTL
+can pair the state registers one for one; with recoding, 2,416 registers'
+next states differed from the RTL on run ``flat8``'s netlist. Flat synthesis
+still merges registers of the same next state and removes registers of a
+constant value: 55 registers of the RTL, listed under ``[[retimed]]`` in
+``signoff/mfu.toml``, have no partner in the netlist, and what they feed is
+compared by the sign-off's random runs (run ``rtltest`` in ``runs/``).

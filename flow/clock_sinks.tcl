@@ -48,6 +48,41 @@ foreach root [array names ::mfu_leaf_buffers] {
     }
   }
 }
-puts "clock_sinks: $moved sinks moved"
+
+# Flops that the tree builder left on a trunk net of a tree (clkbuf_<level>_..._<root>)
+# move to the nearest leaf buffer of the same tree: on run flat8 such a clock pin,
+# u_core_registers.result_stalled, read 405 ps of slew at the typical corner against
+# the limit of 150 ps, and a trunk sink is clocked earlier than the leaves. Clock gates
+# on trunk nets stay, since a leaf would delay their whole branch.
+set trunk_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[0-9]+(_[0-9]+)?(__f)?_(.+)$} [$inst getName] -> level_index f root]} continue
+  if {[string match "leaf_*" [string range [$inst getName] 7 end]]} continue
+  if {![info exists ::mfu_leaf_buffers($root)]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {![regexp {__s?e?df} [[$sink getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_d 1e18
+    foreach other $::mfu_leaf_buffers($root) {
+      lassign [[$other findITerm X] getAvgXY] ok ox oy
+      set od [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$od < $best_d} {
+        set best $other
+        set best_d $od
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    incr trunk_moved
+    puts [format "clock_sinks: %s from trunk %s to %s (%.0f um)" [$sink getName] \
+      [$inst getName] [$best getName] [expr {$best_d / 1000.0}]]
+  }
+}
+puts "clock_sinks: $moved sinks moved between leaves, $trunk_moved from trunk nets"
 # the connections changed under the estimator: estimate again before the next edit
 estimate_parasitics -placement

@@ -87,7 +87,9 @@ export POST_CTS_TCL = $(MFU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 # Run flat6's worst path read 0.34 ns worse at sign-off than on the flow's global-route
 # parasitics after repair, so repair aims past zero.
-export SETUP_SLACK_MARGIN = 0.20
+# Run flat8 read +0.150 ns on the global-route parasitics after repair at a margin of
+# 0.20 ns, and -0.064 ns at sign-off: the margin is 0.30 ns.
+export SETUP_SLACK_MARGIN = 0.30
 # clock_sinks.tcl: sinks further than this (um) from their leaf buffer move to the nearest
 # leaf buffer of the same tree
 export MFU_CLOCK_SINK_REACH = 120
@@ -120,9 +122,10 @@ export MFU_GRT_CAP_MARGIN ?= 20
 export MFU_LAYER_ADJUSTMENT ?= 0.45 0.35 0.10 0.10
 # The stock antenna repair after global routing reroutes without -allow_congestion, which
 # stopped run flat with GRT-0232 after 13 minutes on 2,324 diodes; the repair runs in
-# post_global_route.tcl instead, and detailed routing adds at most two rounds.
+# post_global_route.tcl instead. Detailed routing adds at most four rounds: after two,
+# run flat8 kept one net 0.007% over its ratio.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # Run flat6's detailed routing stopped at this iteration, with 461 violations left (at
 # 14 threads, NUM_CORES=14); later iterations moved them by a few tens each
 export DETAILED_ROUTE_END_ITERATION ?= 30

@@ -102,46 +102,11 @@ dict for {name pins} $after {
 }
 puts "eco: $changed nets rerouted"
 
-# The detailed router stops with DRT-1010 (a non-orthogonal wire) when it reads a path
-# that turns a corner into an extended end point: it joins the point before the corner
-# to the extended point. Run flat6's routed database held 888 such nets, which stopped
-# the first ECO on 76 of them. Their wires are destroyed, and they are routed again.
-proc corner_extension {wire} {
-  set dec [odb::dbWireDecoder]
-  $dec begin $wire
-  set points {}
-  set hit 0
-  while {!$hit} {
-    set op [$dec next]
-    if {$op == $::odb::dbWireDecoder_END_DECODE} break
-    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
-        || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
-      set points {}
-    } elseif {$op == $::odb::dbWireDecoder_POINT} {
-      lappend points [lrange [$dec getPoint] 0 1]
-    } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
-      set p [lrange [$dec getPoint_ext] 0 1]
-      if {[llength $points] >= 2} {
-        lassign [lindex $points end-1] ax ay
-        lassign [lindex $points end] bx by
-        lassign $p px py
-        if {(($ax == $bx) != ($bx == $px)) || (($ay == $by) != ($by == $py))} {
-          set hit 1
-        }
-      }
-      lappend points $p
-    }
-  }
-  return $hit
-}
-set cornered 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || ![corner_extension $wire]} continue
-  odb::dbWire_destroy $wire
-  incr cornered
-}
-puts "eco: $cornered nets with a corner into an extended end point rerouted"
+# An earlier version also destroyed the wires of every net whose path turns a corner
+# into an extended end point (907 on run flat8), taken for the cause of run flat6's
+# DRT-1010; its detailed routing then began at 805,966 violations (run flat8e), while
+# detailed routing of the unchanged database was clean (run flat8d). Only the nets
+# that the repair changed are rerouted now.
 global_route -end_incremental -allow_congestion
 global_connect
 # a trial of the repair alone stops here, with nothing written

@@ -51,7 +51,25 @@ proc scan_clock_root { net } {
   return $root
 }
 
+# whether a clock net lies behind a clock gate, through buffers
+proc scan_clock_gated { net } {
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [scan_driver $net]
+    if { $driver == "NULL" } {
+      utl::error FLW 819 "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if { [regexp {__s?dlclkp} [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set input [expr { [$inst findITerm CLK] != "NULL" ? "CLK" : "A" }]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return 0
+}
+
 # the net a port reaches once past its port buffer
+
 proc scan_port_net { port_name } {
   set port [[ord::get_db_block] findBTerm $port_name]
   set net [$port getNet]
@@ -153,11 +171,24 @@ if { [llength $domain(tlm_clk)] != 258 } {
   utl::error FLW 816 "expected 258 telemetry flops, found [llength $domain(tlm_clk)]"
 }
 
-# core chains balanced, in stripes west to east
+# The first and last flop of each core chain sit on the scan ports' paths, whose
+# registers must lie within 0.5 ns of the clock's mean arrival. On run flat8 six chain
+# ends were lane registers behind the lanes' clock gates, up to 1.53 ns after the mean
+# at the slow corner. Each core chain therefore begins and ends on a flop without a
+# clock gate, the nearest such flop to the chain's own first and last position.
 set keyed {}
+set ungated {}
 foreach flop $domain(core_clk) {
+  if { ![scan_clock_gated [[$flop findITerm CLK] getNet]] && ![scan_bad_end $flop] } {
+    lappend ungated $flop
+  }
   lappend keyed [list [lindex [$flop getLocation] 0] [$flop getName] $flop]
 }
+if { [llength $ungated] < 2 * $core_chains } {
+  utl::error FLW 820 "only [llength $ungated] core flops without a clock gate, too few to end $core_chains chains"
+}
+
+# core chains balanced, in stripes west to east
 set core {}
 foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {
   lappend core [lindex $entry 2]
@@ -169,6 +200,66 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set members($chain) [scan_serpentine [lrange $core $start [expr { $start + $length - 1 }]]]
   incr start $length
 }
+
+# the nearest flop without a clock gate that no chain end holds yet
+proc scan_nearest_free { target candidates } {
+  lassign [$target getLocation] tx ty
+  set best ""
+  set best_d 1e18
+  foreach flop $candidates {
+    if { [info exists ::scan_end_taken([$flop getName])] } {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set d [expr { abs($x - $tx) + abs($y - $ty) }]
+    if { $d < $best_d || ($d == $best_d && [$flop getName] < [$best getName]) } {
+      set best $flop
+      set best_d $d
+    }
+  }
+  return $best
+}
+
+# Each chain's end flops move, by exchange with another chain where needed, so that
+# the lengths stay balanced: a flop taken from chain B for chain A's end is replaced in
+# B by the gated flop it displaced.
+array unset ::scan_end_taken
+set gated_ends 0
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  foreach end {first last} {
+    set flops $members($chain)
+    set index [expr { $end eq "first" ? 0 : [llength $flops] - 1 }]
+    set current [lindex $flops $index]
+    if { [lsearch -exact $ungated $current] >= 0 && ![info exists ::scan_end_taken([$current getName])] } {
+      set ::scan_end_taken([$current getName]) 1
+      continue
+    }
+    set pick [scan_nearest_free $current $ungated]
+    set ::scan_end_taken([$pick getName]) 1
+    incr gated_ends
+    # the chain that holds the picked flop takes the displaced one in its place
+    for { set other 0 } { $other < $core_chains } { incr other } {
+      set at [lsearch -exact $members($other) $pick]
+      if { $at >= 0 } {
+        break
+      }
+    }
+    if { $other == $chain } {
+      set flops [lreplace $flops $at $at]
+      if { $end eq "first" } {
+        set flops [linsert $flops 0 $pick]
+      } else {
+        lappend flops $pick
+      }
+      set members($chain) $flops
+    } else {
+      set members($other) [lreplace $members($other) $at $at $current]
+      set flops [lreplace $flops $index $index $pick]
+      set members($chain) $flops
+    }
+  }
+}
+utl::info FLW 821 "scan stitching: $gated_ends core chain ends moved to flops without a clock gate"
 set members(8) [scan_serpentine $domain(apb_pclk)]
 set members(9) [scan_serpentine $domain(tlm_clk)]
 

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 
-.PHONY: all kit synth floorplan place cts route gds eco ci-flow signoff early \
+.PHONY: all kit synth floorplan place cts route gds eco reroute closure ci-flow signoff early \
 	check-floorplan check-floorplan-fails withdrawn-macro power-sources scan-shift scan-shift-fails \
 	xcheck xcheck-fails views timing clean-flow FORCE
 all: gds
@@ -113,9 +113,26 @@ $(STAMPS)/eco.done: FORCE
 	mkdir -p $(RESULTS) $(@D)
 	cp $(WORK)/results/sky130hd/mfu/$(ECO_FROM)/* $(RESULTS)/
 	rm -f $(RESULTS)/6_*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	MFU_ECO_ANTENNA_REPORT=$(abspath $(lastword $(wildcard \
+		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/drt_antennas.log \
+		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/5_2_reroute_antennas.log))) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) do-finish do-gds
 	touch $@
+
+# Reroute on a routed variant: make reroute FLOW_VARIANT=NEW ECO_FROM=OLD copies OLD's
+# results, routes the nets of OLD's last detailed-routing report again (flow/reroute.tcl),
+# and then fills and finishes
+reroute: FORCE
+	test -n "$(ECO_FROM)" -a "$(ECO_FROM)" != "$(FLOW_VARIANT)"
+	test -f $(WORK)/results/sky130hd/mfu/$(ECO_FROM)/5_2_route.odb
+	mkdir -p $(RESULTS) $(STAMPS) $(WORK)/reports/sky130hd/mfu/$(FLOW_VARIANT)
+	cp $(WORK)/results/sky130hd/mfu/$(ECO_FROM)/* $(RESULTS)/
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	MFU_REROUTE_REPORT=$(CURDIR)/$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/5_route_drc.rpt \
+	MFU_REROUTE_ANTENNA_REPORT=$(CURDIR)/$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/drt_antennas.log \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_2_reroute
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # CI: through global placement, then the placed design against its constraints and floorplan.
 # Timing-driven placement takes over an hour at this size, so CI places by wirelength
@@ -213,13 +230,29 @@ xcheck-fails:
 	! python3 scripts/xcheck_sim.py --work $(WORK)/xcheck_fails \
 		--replace rtl/mfu_telemetry_pipe.sv tests/cases/xcheck_telemetry_pipe_without_reset.sv
 
-# the whole sign-off on the routed design, then the project's own scripts; every part runs,
+# Closure on the routed design, in two scripted stages on copies of it: the nets that
+# detailed routing left with markers or antenna faults are routed again
+# (FLOW_VARIANT_reroute), and then the ECO repairs on sign-off's own parasitics of that
+# layout (signoff run --only parasitics) and reroutes what it changed (FLOW_VARIANT_eco).
+REROUTED := $(FLOW_VARIANT)_reroute
+CLOSED := $(FLOW_VARIANT)_eco
+CLOSED_RESULTS := $(WORK)/results/sky130hd/mfu/$(CLOSED)
+MFU_ECO_SETUP_MARGIN_SPEF ?= 0.15
+closure: gds
+	$(MAKE) --no-print-directory reroute FLOW_VARIANT=$(REROUTED) ECO_FROM=$(FLOW_VARIANT)
+	signoff run signoff/mfu.toml --only parasitics -D variant=$(REROUTED) --out $(WORK)/parasitics_$(REROUTED)
+	MFU_ECO_SPEF_SLOW=$(CURDIR)/$(WORK)/parasitics_$(REROUTED)/parasitics/ss_100C_1v60.spef \
+	MFU_ECO_SPEF_FAST=$(CURDIR)/$(WORK)/parasitics_$(REROUTED)/parasitics/ff_n40C_1v95.spef \
+	MFU_ECO_SETUP_MARGIN=$(MFU_ECO_SETUP_MARGIN_SPEF) \
+		$(MAKE) --no-print-directory eco FLOW_VARIANT=$(CLOSED) ECO_FROM=$(REROUTED)
+
+# the whole sign-off on the closed design, then the project's own scripts; every part runs,
 # and the target fails if any of them does
-signoff: gds power-sources
+signoff: closure power-sources
 	status=0; \
-	signoff run signoff/mfu.toml --out $(WORK)/signoff || status=1; \
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
+	signoff run signoff/mfu.toml -D variant=$(CLOSED) --out $(WORK)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(CLOSED_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(CLOSED_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 

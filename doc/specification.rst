@@ -843,6 +843,17 @@ came after the last repair, and sign-off found 745 pins over the slew limit on
 the nets that they load. The detailed router adds up to four rounds of its own
 repair.
 
+Closure runs in two scripted stages on copies of the routed database
+(``make closure``). The reroute stage (``flow/reroute.tcl``) takes the nets
+that the detailed router's last report or the last antenna check names, removes
+their wires (and an antenna net's diodes), routes them again, globally and in
+detail, with every other wire kept, and gives them one round of antenna repair.
+The ECO stage (``flow/eco.tcl``) reads the sign-off's own parasitics of that
+layout, puts a buffer beside any macro input that still breaks an antenna rule,
+repairs slew, capacitance, setup (to a 0.15 ns margin) and hold, legalizes only
+the new and resized cells, and routes again the nets that changed. The
+sign-off judges the ECO's result (runs ``flat9r`` and ``flat9e`` in ``runs/``).
+
 Power grid
 ----------
 

@@ -52,7 +52,15 @@ proc extract_and_read {name} {
 }
 
 remove_fillers
-extract_and_read 7_eco_before
+# Sign-off's own parasitics (its parasitics/CORNER.spef), where given, put the repair within
+# a few tens of ps of sign-off's slack; the flow's extraction read run flat9 0.26 ns better
+# than sign-off's slow corner (+0.20 against -0.064 ns).
+if {[env_var_exists_and_non_empty MFU_ECO_SPEF_SLOW]} {
+  read_spef -corner slow $::env(MFU_ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(MFU_ECO_SPEF_FAST)
+} else {
+  extract_and_read 7_eco_before
+}
 report_state "before repair, extracted parasitics"
 
 set before [net_signatures $block]
@@ -63,6 +71,96 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# A net that still breaks an antenna rule at a macro's input gets a buffer beside that
+# pin, so that the long wire drives the buffer's larger gate and keeps its diodes. On run
+# flat9 one net into an SRAM's address pin kept a met3 side-area ratio of 12,968 against
+# 10,277; the detailed router's repair adds no diode to a net that has some, and 11 more
+# diodes (run flat9r) did not clear it.
+set antenna_pins {}
+if {[env_var_exists_and_non_empty MFU_ECO_ANTENNA_REPORT]} {
+  set stream [open $::env(MFU_ECO_ANTENNA_REPORT)]
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: } $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $antenna_pins} {
+      lappend antenna_pins $pin
+    }
+  }
+  close $stream
+}
+set buffered 0
+foreach pin $antenna_pins {
+  set slash [string last "/" $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: antenna pin $pin: no such instance"
+  }
+  if {![[$inst getMaster] isBlock]} {
+    # a buffer's input: the largest buffer has the largest gate, which lowers the ratio
+    # (run flat9f: a repeater that this script had put on a port net, 10% over on met3)
+    if {[regexp {^sky130_fd_sc_hd__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+      puts "eco: $pin: [$inst getName] resized to sky130_fd_sc_hd__buf_16"
+    }
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  lassign [$iterm getAvgXY] ok x y
+  set box [$inst getBBox]
+  # 4 um outside the macro edge nearest to the pin
+  set gap 4000
+  set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] d bx by
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1} {
+    error "eco: antenna pin $pin matches [llength $sta_pin] pins"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $sta_pin \
+    -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] \
+    -buffer_name mfu_antenna_buffer_$buffered -net_name mfu_antenna_net_$buffered
+  puts "eco: buffer mfu_antenna_buffer_$buffered beside $pin"
+  incr buffered
+}
+puts "eco: $buffered macro pins buffered for antenna ratios"
+
+# An output port more than MFU_ECO_PORT_REACH um from its driver gets a buffer halfway.
+# On run flat9e, scan_out[7] was driven by the chain-end buffer beside its last flop,
+# 1,819 um from the port, and read 1.581 ns of slew at the slow corner against 1.5;
+# the repair had left it.
+set reach [expr {[env_var_exists_and_non_empty MFU_ECO_PORT_REACH] ? $::env(MFU_ECO_PORT_REACH) : 1000}]
+set dbu [$block getDbUnitsPerMicron]
+set repeated 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] ok px py
+  if {!$ok} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok dx dy
+    set d [expr {double(abs($dx - $px) + abs($dy - $py)) / $dbu}]
+    if {$d <= $reach} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "eco: net [$net getName] of port [$bterm getName] matches [llength $sta_net] nets"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $sta_net \
+      -location [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]] \
+      -buffer_name mfu_port_buffer_$repeated -net_name mfu_port_net_$repeated
+    puts [format "eco: buffer mfu_port_buffer_%d halfway along %s (%.0f um)" $repeated [$bterm getName] $d]
+    incr repeated
+  }
+}
+puts "eco: $repeated output ports given a buffer halfway"
+
 repair_design
 # The extraction here read setup 0.30 ns better than sign-off's slow corner with its
 # maximum RC on run flat6 (-0.59 against -0.89 ns), so setup is repaired with that margin.

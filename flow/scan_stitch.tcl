@@ -185,7 +185,7 @@ foreach flop $domain(core_clk) {
   lappend keyed [list [lindex [$flop getLocation] 0] [$flop getName] $flop]
 }
 if { [llength $ungated] < 2 * $core_chains } {
-  utl::error FLW 820 "only [llength $ungated] core flops without a clock gate, too few to end $core_chains chains"
+  utl::error FLW 822 "only [llength $ungated] core flops without a clock gate, too few to end $core_chains chains"
 }
 
 # core chains balanced, in stripes west to east
@@ -259,7 +259,7 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
     }
   }
 }
-utl::info FLW 821 "scan stitching: $gated_ends core chain ends moved to flops without a clock gate"
+utl::info FLW 823 "scan stitching: $gated_ends core chain ends moved to flops without a clock gate"
 set members(8) [scan_serpentine $domain(apb_pclk)]
 set members(9) [scan_serpentine $domain(tlm_clk)]
 

@@ -14,7 +14,9 @@ def rect(x0,y0,x1,y1,c,fill=True):
 core=b.getCoreArea(); rect(core.xMin(),core.yMin(),core.xMax(),core.yMax(),(230,230,230))
 if sys.argv[2] == 'cells':
     for i in b.getInsts():
-        if i.isPlaced() and not i.getMaster().isBlock():
+        # fill, decap and tap cells are left out, so that a finished layout shows its logic
+        if i.isPlaced() and not i.getMaster().isBlock() and not any(
+                k in i.getMaster().getName() for k in ('__fill', '__decap', '__tapvpwrvgnd')):
             bb=i.getBBox(); rect(bb.xMin(),bb.yMin(),bb.xMax(),bb.yMax(),(120,170,120))
 for bl in b.getBlockages():
     bb=bl.getBBox(); rect(bb.xMin(),bb.yMin(),bb.xMax(),bb.yMax(),(250,200,120))

@@ -115,7 +115,8 @@ $(STAMPS)/eco.done: FORCE
 	rm -f $(RESULTS)/6_*
 	MFU_ECO_ANTENNA_REPORT=$(abspath $(lastword $(wildcard \
 		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/drt_antennas.log \
-		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/5_2_reroute_antennas.log))) \
+		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/5_2_reroute_antennas.log \
+		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/7_eco_antennas.log))) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) do-finish do-gds
 	touch $@

@@ -231,21 +231,27 @@ xcheck-fails:
 	! python3 scripts/xcheck_sim.py --work $(WORK)/xcheck_fails \
 		--replace rtl/mfu_telemetry_pipe.sv tests/cases/xcheck_telemetry_pipe_without_reset.sv
 
-# Closure on the routed design, in two scripted stages on copies of it: the nets that
+# Closure on the routed design, in scripted stages on copies of it: the nets that
 # detailed routing left with markers or antenna faults are routed again
-# (FLOW_VARIANT_reroute), and then the ECO repairs on sign-off's own parasitics of that
-# layout (signoff run --only parasitics) and reroutes what it changed (FLOW_VARIANT_eco).
+# (FLOW_VARIANT_reroute), and then three ECO rounds each repair on sign-off's own
+# parasitics of the layout before them (signoff run --only parasitics) and reroute what
+# they changed (FLOW_VARIANT_eco1 to _eco3). Run flat9g came from the same sequence:
+# reroute flat9r, then ECO rounds flat9e, flat9f and flat9g.
 REROUTED := $(FLOW_VARIANT)_reroute
-CLOSED := $(FLOW_VARIANT)_eco
+CLOSED := $(FLOW_VARIANT)_eco3
 CLOSED_RESULTS := $(WORK)/results/sky130hd/mfu/$(CLOSED)
 MFU_ECO_SETUP_MARGIN_SPEF ?= 0.15
+# one ECO round: $(1) the variant it starts from, $(2) the new variant
+eco_round = signoff run signoff/mfu.toml --only parasitics -D variant=$(1) --out $(WORK)/parasitics_$(1) && \
+	MFU_ECO_SPEF_SLOW=$(CURDIR)/$(WORK)/parasitics_$(1)/parasitics/ss_100C_1v60.spef \
+	MFU_ECO_SPEF_FAST=$(CURDIR)/$(WORK)/parasitics_$(1)/parasitics/ff_n40C_1v95.spef \
+	MFU_ECO_SETUP_MARGIN=$(MFU_ECO_SETUP_MARGIN_SPEF) \
+		$(MAKE) --no-print-directory eco FLOW_VARIANT=$(2) ECO_FROM=$(1)
 closure: gds
 	$(MAKE) --no-print-directory reroute FLOW_VARIANT=$(REROUTED) ECO_FROM=$(FLOW_VARIANT)
-	signoff run signoff/mfu.toml --only parasitics -D variant=$(REROUTED) --out $(WORK)/parasitics_$(REROUTED)
-	MFU_ECO_SPEF_SLOW=$(CURDIR)/$(WORK)/parasitics_$(REROUTED)/parasitics/ss_100C_1v60.spef \
-	MFU_ECO_SPEF_FAST=$(CURDIR)/$(WORK)/parasitics_$(REROUTED)/parasitics/ff_n40C_1v95.spef \
-	MFU_ECO_SETUP_MARGIN=$(MFU_ECO_SETUP_MARGIN_SPEF) \
-		$(MAKE) --no-print-directory eco FLOW_VARIANT=$(CLOSED) ECO_FROM=$(REROUTED)
+	$(call eco_round,$(REROUTED),$(FLOW_VARIANT)_eco1)
+	$(call eco_round,$(FLOW_VARIANT)_eco1,$(FLOW_VARIANT)_eco2)
+	$(call eco_round,$(FLOW_VARIANT)_eco2,$(FLOW_VARIANT)_eco3)
 
 # the whole sign-off on the closed design, then the project's own scripts; every part runs,
 # and the target fails if any of them does

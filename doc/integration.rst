@@ -3,9 +3,10 @@ Moreton-MFU integration notes
 
 ``mfu`` is hardened flat in sky130hd and placed on the chip as one hard block
 with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its outline is
-a rectangle 1.6 times as wide, west to east, as it is tall: 2,753.56 x
-1,720.975 um, fixed at RTL freeze from the synthesized area (the
-specification's floorplan section gives the derivation). The LEF gives the
+a rectangle 1.6 times as wide, west to east, as it is tall: 2,752.35 x
+1,720.22 um on the signed-off layout (run ``flat9g``), from the synthesized
+area at 46% starting utilization (the specification's floorplan section gives
+the derivation). The LEF gives the
 outline and pins.
 
 Views
@@ -79,11 +80,11 @@ interface as that clock arrives at the block's pin. A chip that divides
 ``core_clk`` with an enable. In shift mode every clock runs at 20 MHz.
 
 The block's trees add their own latency, which the chip's clock tree must
-allow for at the pins. On run ``flat8``'s routed layout sign-off measured a
-mean arrival at the registers of 4.75, 2.61 and 1.71 ns for ``core_clk`` at
-the slow, typical and fast corners, 0.85, 0.49 and 0.33 ns for ``apb_pclk``
-and 2.62, 1.46 and 0.93 ns for ``tlm_clk`` (``runs/second_pass.rst``). The
-block is not signed off, so these figures may still move.
+allow for at the pins. On run ``flat9g``'s routed layout, the signed-off one,
+sign-off measured a mean arrival at the port registers of 4.53, 2.50 and 1.63 ns
+for ``core_clk`` at the slow, typical and fast corners, 0.86, 0.49 and 0.33 ns
+for ``apb_pclk`` and 3.19, 1.75 and 1.12 ns for ``tlm_clk``
+(``runs/third_pass.rst``).
 
 Resets
 ------
@@ -208,10 +209,10 @@ synchronizers are on no chain.
      - length
    * - 0 to 7
      - ``core_clk``
-     - 1,284 (chains 0 to 2) and 1,283 (chains 3 to 7), runs ``flat6`` and ``flat8``
+     - 1,282 (chains 0 to 2) and 1,281 (chains 3 to 7), run ``flat9g`` (scan shift simulation)
    * - 8
      - ``apb_pclk``
-     - 83, runs ``flat6`` and ``flat8``
+     - 83, run ``flat9g``
    * - 9
      - ``tlm_clk``
      - 258

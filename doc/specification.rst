@@ -736,6 +736,13 @@ effective utilization of 0.460. The spine grows with the core: the floorplan
 script derives every figure from the synthesized area, so they follow the RTL
 until the freeze and are fixed from then on.
 
+The flow gives the outline as a utilization, not as a number, so a change of
+synthesis setting moves it too. Synthesis without state-machine recoding (run
+``flat9``) gave 79,399 cells and a die of 2,752.35 x 1,720.22 um (1.600:1),
+1.21 um narrower and 0.755 um lower than the freeze's figure; the signed-off
+layout (run ``flat9g``) has that die. Fixing the die and core as numbers in the
+flow configuration is left open.
+
 Macros
 ~~~~~~
 
@@ -848,11 +855,14 @@ Closure runs in two scripted stages on copies of the routed database
 that the detailed router's last report or the last antenna check names, removes
 their wires (and an antenna net's diodes), routes them again, globally and in
 detail, with every other wire kept, and gives them one round of antenna repair.
-The ECO stage (``flow/eco.tcl``) reads the sign-off's own parasitics of that
-layout, puts a buffer beside any macro input that still breaks an antenna rule,
-repairs slew, capacitance, setup (to a 0.15 ns margin) and hold, legalizes only
-the new and resized cells, and routes again the nets that changed. The
-sign-off judges the ECO's result (runs ``flat9r`` and ``flat9e`` in ``runs/``).
+Three ECO rounds follow (``flow/eco.tcl``), each on the sign-off's own
+parasitics of the layout before it. A round puts a buffer beside any macro input
+that still breaks an antenna rule and resizes to ``buf_16`` any buffer whose
+input does, puts a buffer halfway along any output port's net whose driver lies
+over 1,000 um from the port, repairs slew, capacitance, setup (to a 0.15 ns
+margin) and hold, legalizes only the new and resized cells, and routes again the
+nets that changed. The sign-off judges the last round's result (runs
+``flat9r`` to ``flat9g`` in ``runs/``).
 
 Power grid
 ----------

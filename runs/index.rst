@@ -190,6 +190,66 @@ ideal clocks before the tree), not sign-off figures.
      - 0
      - not measured
      - ``runs/second_pass.rst``
+   * - ``rtltest``
+     - 6 lanes, commit 455b6d4 (``synth -nofsm``)
+     - synthesis; sign-off's rtl check alone on ``1_synth.odb``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2.13 (synthesis, macros in)
+     - ``runs/third_pass.rst``
+   * - ``flat9``
+     - 6 lanes, commit b6e6fc6, from a clean build folder
+     - GDS and a whole sign-off run
+     - -0.064 (sign-off, routed)
+     - -0.265 (sign-off)
+     - +0.114 (sign-off)
+     - 206 (five extra iterations)
+     - 26 router markers on one net; sign-off's routing, LVS and DRC pass
+     - 0.841 (sign-off)
+     - ``runs/third_pass.rst``
+   * - ``flat9r``
+     - reroute on run ``flat9`` (``make reroute``)
+     - GDS and a sign-off run
+     - -0.064 (sign-off)
+     - -0.264 (sign-off)
+     - not read
+     - not run
+     - 0 (router)
+     - not read
+     - ``runs/third_pass.rst``
+   * - ``flat9e``
+     - ECO on run ``flat9r``, sign-off's parasitics (``make eco``)
+     - GDS and a whole sign-off run
+     - +0.038 (sign-off)
+     - 0 (sign-off)
+     - +0.118 (sign-off)
+     - not run
+     - 0 (router); sign-off's routing, LVS and DRC pass
+     - 0.841 (sign-off)
+     - ``runs/third_pass.rst``
+   * - ``flat9f``
+     - second ECO round, on run ``flat9e``
+     - GDS and a sign-off run, stopped after the timing groups
+     - met (sign-off)
+     - 0 (sign-off)
+     - met (sign-off)
+     - not run
+     - 0 (router)
+     - not read
+     - ``runs/third_pass.rst``
+   * - ``flat9g``
+     - third ECO round, on run ``flat9f``
+     - GDS and a whole sign-off run
+     - +0.163 (sign-off)
+     - 0 (sign-off)
+     - +0.118 (sign-off)
+     - not run
+     - 0 (router); sign-off's routing, antenna, LVS and DRC pass; SIGNOFF PASS
+     - 0.842 (sign-off)
+     - ``runs/third_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks

@@ -191,17 +191,30 @@ timing:
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/report_timing.tcl \
 		2>&1 | tee $(WORK)/timing/$(STAGE).$(MODE).log
 
-# hand-off views; each corner's timing view is written in a session of its own, since with
-# both corners loaded the fast view takes the slow corner's clock-to-output delays
+# Hand-off views of the closed variant, after make signoff: the Liberty view of each
+# corner on sign-off's own parasitics of that corner, each written in an OpenROAD session
+# of its own (scripts/write_views.tcl), and the abstract LEF, GDS, netlist, SPEF and SDC.
+# VIEWS_VARIANT and VIEWS_PARASITICS name another variant and its sign-off's parasitics.
 VIEWS := build/views
-views: $(STAMPS)/gds.done
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner && cp $(RESULTS)/mfu_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(RESULTS)/mfu.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
-	cp $(RESULTS)/6_final.spef $(VIEWS)/
-	cp flow/mfu.sdc $(VIEWS)/
+VIEWS_VARIANT ?= $(CLOSED)
+VIEWS_RESULTS = $(WORK)/results/sky130hd/mfu/$(VIEWS_VARIANT)
+VIEWS_PARASITICS ?= $(WORK)/signoff/parasitics
+views:
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' flow/mfu.sdc > $(VIEWS)/mfu_views.sdc
+	! grep -q set_driving_cell $(VIEWS)/mfu_views.sdc
+	CORNER=slow ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/ss_100C_1v60.spef \
+		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ss_100C_1v60.lib LEF=$(VIEWS)/mfu.lef \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/slow.log
+	CORNER=fast ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/ff_n40C_1v95.spef \
+		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ff_n40C_1v95.lib \
+		openroad -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/fast.log
+	test -s $(VIEWS)/mfu_ss_100C_1v60.lib -a -s $(VIEWS)/mfu_ff_n40C_1v95.lib -a -s $(VIEWS)/mfu.lef
+	rm $(VIEWS)/mfu_views.sdc
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/mfu.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/mfu.v
+	cp $(VIEWS_PARASITICS)/ss_100C_1v60.spef $(VIEWS_PARASITICS)/ff_n40C_1v95.spef $(VIEWS)/
+	cp flow/mfu.sdc $(VIEWS)/mfu.sdc
 
 # scan shift simulation of the final netlist: every chain flushed and its length measured
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
@@ -247,7 +260,8 @@ eco_round = signoff run signoff/mfu.toml --only parasitics -D variant=$(1) --out
 	MFU_ECO_SPEF_FAST=$(CURDIR)/$(WORK)/parasitics_$(1)/parasitics/ff_n40C_1v95.spef \
 	MFU_ECO_SETUP_MARGIN=$(MFU_ECO_SETUP_MARGIN_SPEF) \
 		$(MAKE) --no-print-directory eco FLOW_VARIANT=$(2) ECO_FROM=$(1)
-closure: gds
+# CLOSURE_ONLY=1 starts from the variant's routed result as it stands, without the flow's stages
+closure: $(if $(CLOSURE_ONLY),,gds)
 	$(MAKE) --no-print-directory reroute FLOW_VARIANT=$(REROUTED) ECO_FROM=$(FLOW_VARIANT)
 	$(call eco_round,$(REROUTED),$(FLOW_VARIANT)_eco1)
 	$(call eco_round,$(FLOW_VARIANT)_eco1,$(FLOW_VARIANT)_eco2)

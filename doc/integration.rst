@@ -34,12 +34,24 @@ Views
      - builds the macro views that the block was built and timed with, and
        removes every view of the withdrawn 512x32 macro
 
-``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC under
-``build/views``. Each corner's Liberty view is written in an OpenROAD session
-of its own, because with both corners loaded the fast view takes the slow
-corner's clock-to-output delays. The macro's run-time Liberty holds its address
-and mask pins to its library's default slew limit of 0.5 ns, in place of the
-0.04 ns that no cell meets.
+``make views``, after ``make signoff``, writes the GDS, LEF, Liberty, netlist,
+SPEF and SDC of the closed variant under ``build/views``
+(``scripts/write_views.tcl``). Each corner's Liberty view is written in an
+OpenROAD session of its own, with only that corner loaded, because with both
+corners loaded the fast view takes the slow corner's clock-to-output delays. The
+views are timed on the sign-off's own parasitics of each corner, in func mode,
+from a copy of the SDC without its ``set_driving_cell`` line, since
+``write_timing_model`` would otherwise count the input driver into every arc;
+the clocks' source latency is set to zero, so the chip level adds its own. The
+macro's run-time Liberty holds its address and mask pins to its library's
+default slew limit of 0.5 ns, in place of the 0.04 ns that no cell meets.
+
+On run ``flat9g`` (``make views VIEWS_VARIANT=flat9g`` with that run's sign-off
+parasitics), the views give ``result_valid`` a clock-to-output delay from
+``core_clk`` of 5.24 ns at ``ss_100C_1v60`` and 1.87 ns at ``ff_n40C_1v95``,
+at the smallest load of the table; the sessions read a worst setup slack of
++0.22 ns at the slow corner and a worst hold slack of +0.11 ns at the fast one
+without the input drivers.
 
 The macro has only a typical timing view. The block's Liberty at the slow and
 fast corners times the macro's arcs from that view with a 10% derate, so the

@@ -156,10 +156,10 @@ CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py \
 check-floorplan: $(STAMPS)/global_place.done
 	$(CHECK_FLOORPLAN) --config flow/config.mk
 
-# the floorplan check must refuse a config whose starting utilization is wrong
+# the floorplan check must refuse a config whose outline is not the frozen one
 check-floorplan-fails: $(STAMPS)/global_place.done
-	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_wrong_utilization.mk 2>&1 | tee $(WORK)/check_floorplan_fails.log
-	grep -q "FAIL CORE_UTILIZATION is 50" $(WORK)/check_floorplan_fails.log
+	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_wrong_outline.mk 2>&1 | tee $(WORK)/check_floorplan_fails.log
+	grep -q "FAIL DIE_AREA is 0 0 2880 1800" $(WORK)/check_floorplan_fails.log
 	awk '$$1 == 9 && $$2 == 0 { print "0 9999 " $$3; next } $$1 == 9 { print 9, $$2 - 1, $$3; next } { print }' \
 		$(RESULTS)/scan_chains.txt > $(WORK)/scan_chains_moved.txt
 	! $(CHECK_FLOORPLAN) --config flow/config.mk --chains $(WORK)/scan_chains_moved.txt \

@@ -41,10 +41,11 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.625
-# bottom, top, left, right: west and east margins 1.6 times the others keep the die at 1.6:1
-export CORE_MARGIN = 10 10 16 16
+# Outline fixed at RTL freeze: 46% starting utilization of the frozen RTL's synthesized
+# area, die 1.6:1 with west and east margins 1.6 times the north and south ones. The
+# core snaps to 16.1 10.88 2737.46 1710.88 on the site and row grid.
+export DIE_AREA = 0 0 2753.56 1720.975
+export CORE_AREA = 16 10 2737.56 1710.975
 # Timing repair at this step cannot buffer, and the unbuffered reset nets held it for
 # over ten minutes without gain, so only the synthesis buffers are removed here.
 export REMOVE_ABC_BUFFERS = 1

@@ -14,6 +14,7 @@ from openroad import Design, Tech
 
 UTILIZATION = 46.0
 ASPECT = 1.6
+FROZEN_DIE_UM = (0.0, 0.0, 2753.56, 1720.975)
 STRIP_UM = 40.0
 CHANNEL_UM = 60.0
 ROUTING_GRID_UM = 6.9
@@ -93,26 +94,39 @@ die = block.getDieArea()
 core = block.getCoreArea()
 
 # settings
-check(float(settings.get("CORE_UTILIZATION", "0")) == UTILIZATION,
-      f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION:g}")
+def outline(name):
+    values = [float(value) for value in settings.get(name, "").split()]
+    check(len(values) == 4, f"{name} is not four coordinates")
+    return values if len(values) == 4 else [0.0, 0.0, 1.0, 1.0]
+
+
+die_setting = outline("DIE_AREA")
+core_setting = outline("CORE_AREA")
+check("CORE_UTILIZATION" not in settings, "CORE_UTILIZATION is set, so the outline is not fixed")
+check(tuple(die_setting) == FROZEN_DIE_UM, f"DIE_AREA is {settings.get('DIE_AREA')}, not the frozen outline {FROZEN_DIE_UM}")
 check(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER,
       f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_SIGNAL_LAYER}")
 check(float(settings.get("MFU_MACRO_STRIP", "0")) == STRIP_UM, "MFU_MACRO_STRIP differs from 40 um")
 check(float(settings.get("MFU_MACRO_CHANNEL", "0")) == CHANNEL_UM, "MFU_MACRO_CHANNEL differs from 60 um")
 
 # outline and starting utilization
+measured_die = [die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu]
+check(all(abs(value - frozen) < 0.001 for value, frozen in zip(measured_die, FROZEN_DIE_UM)),
+      f"die {measured_die} um, not the frozen outline {FROZEN_DIE_UM}")
 utilization = 100.0 * area(synth) / core.area()
 check(abs(utilization - UTILIZATION) <= 0.5, f"starting utilization {utilization:.2f}%, not {UTILIZATION:g}%")
 aspect = die.dx() / die.dy()
 check(abs(aspect - ASPECT) <= 0.01 * ASPECT, f"die aspect {aspect:.4f}, not {ASPECT}")
-margins = [float(value) for value in settings.get("CORE_MARGIN", "0 0 0 0").split()]
-check(len(margins) == 4 and margins[2] == margins[3] == ASPECT * margins[0] == ASPECT * margins[1],
-      f"CORE_MARGIN {margins} does not give west and east margins of 1.6 times north and south")
+# bottom, top, left, right
+margins = [core_setting[1] - die_setting[1], die_setting[3] - core_setting[3],
+           core_setting[0] - die_setting[0], die_setting[2] - core_setting[2]]
+check(all(abs(value - ASPECT * margins[0]) < 0.001 for value in margins[2:])
+      and abs(margins[1] - margins[0]) < 0.001,
+      f"margins {margins} from CORE_AREA are not west and east at 1.6 times north and south")
 row = block.getRows()[0].getSite().getHeight()
 measured = [core.yMin() - die.yMin(), die.yMax() - core.yMax(), core.xMin() - die.xMin(), die.xMax() - core.xMax()]
-if len(margins) == 4:
-    check(all(0 <= value - round(margin * dbu) < row for value, margin in zip(measured, margins)),
-          f"margins {[value / dbu for value in measured]} um are not CORE_MARGIN {margins} within a row")
+check(all(0 <= value - round(margin * dbu) < row for value, margin in zip(measured, margins)),
+      f"margins {[value / dbu for value in measured]} um are not CORE_AREA's {margins} within a row")
 
 # macros
 strip = round(STRIP_UM * dbu)

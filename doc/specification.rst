@@ -736,12 +736,12 @@ effective utilization of 0.460. The spine grows with the core: the floorplan
 script derives every figure from the synthesized area, so they follow the RTL
 until the freeze and are fixed from then on.
 
-The flow gives the outline as a utilization, not as a number, so a change of
-synthesis setting moves it too. Synthesis without state-machine recoding (run
-``flat9``) gave 79,399 cells and a die of 2,752.35 x 1,720.22 um (1.600:1),
-1.21 um narrower and 0.755 um lower than the freeze's figure; the signed-off
-layout (run ``flat9g``) has that die. Fixing the die and core as numbers in the
-flow configuration is left open.
+The flow configuration fixes that outline as numbers (``DIE_AREA`` and
+``CORE_AREA``), so later synthesis settings no longer move it. Synthesis
+without state-machine recoding (run ``flat9``) gave 79,399 cells, and while the
+outline still followed the utilization it gave a die of 2,752.35 x 1,720.22 um,
+1.21 um narrower and 0.755 um lower than the freeze's. Runs ``flat9`` to
+``flat9g`` have that die. On the fixed outline the same netlist starts at 46.0%.
 
 Macros
 ~~~~~~

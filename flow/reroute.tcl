@@ -44,63 +44,62 @@ if {[env_var_exists_and_non_empty MFU_REROUTE_ANTENNA_REPORT]} {
   }
   close $stream
 }
+# a clean route is written unchanged, with its antenna report for the ECO rounds
 if {[llength $names] + [llength $antenna_names] == 0} {
-  puts "reroute: the reports name no signal net; the database is written unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  return
-}
-
-global_route -start_incremental
-# diodes come off the antenna nets, so that the repair below treats them afresh
-foreach name $antenna_names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "reroute: antenna net $name is not in the database"
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      $iterm disconnect
-      odb::dbInst_destroy $inst
+  puts "reroute: the reports name no signal net; the routes stay as they are"
+} else {
+  global_route -start_incremental
+  # diodes come off the antenna nets, so that the repair below treats them afresh
+  foreach name $antenna_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: antenna net $name is not in the database"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {$name ni $names} {
+      lappend names $name
     }
   }
-  if {$name ni $names} {
-    lappend names $name
-  }
-}
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "reroute: net $name of $report is not in the database"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  # a connection change marks the net for the incremental global route
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "reroute: net $name of $report is not in the database"
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # a connection change marks the net for the incremental global route
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    puts "reroute: $name"
   }
-  puts "reroute: $name"
-}
-global_route -end_incremental -allow_congestion
-puts "reroute: [llength $names] nets routed again, [llength $antenna_names] of them for antenna ratios"
+  global_route -end_incremental -allow_congestion
+  puts "reroute: [llength $names] nets routed again, [llength $antenna_names] of them for antenna ratios"
 
-set_propagated_clock [all_clocks]
-set args [list -output_drc $::env(REPORTS_DIR)/5_2_reroute_drc.rpt -verbose 1]
-append_env_var args OR_SEED -or_seed 1
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$args
-# One round of repair: on run flat9r a second round crashed in the diode placement
-# (signal 11 in RepairAntennas::setDiodeLoc) on a net that 11 new diodes had not cured.
-if {[repair_antennas]} {
+  set_propagated_clock [all_clocks]
+  set args [list -output_drc $::env(REPORTS_DIR)/5_2_reroute_drc.rpt -verbose 1]
+  append_env_var args OR_SEED -or_seed 1
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   detailed_route {*}$args
+  # One round of repair: on run flat9r a second round crashed in the diode placement
+  # (signal 11 in RepairAntennas::setDiodeLoc) on a net that 11 new diodes had not cured.
+  if {[repair_antennas]} {
+    detailed_route {*}$args
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_reroute_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

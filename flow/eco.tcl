@@ -161,7 +161,88 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $repeated output ports given a buffer halfway"
 
+# An SRAM clock pin on a register leaf net puts the long wire to the macro on that leaf, and
+# slows the edge at its registers. Where a register's clock pin reads over
+# MFU_ECO_CLOCK_SLEW ns at the slow corner, the macro's pin gets a clkbuf_16 beside the
+# leaf buffer. On the clean rebuild's base_eco3, leaf nets with one or two SRAM pins 400
+# to 800 um away gave 15 registers 151.6 ps at the typical corner against 150 (0.244 ns at
+# the slow corner); their ratio of slow to typical slew is about 1.6.
+set clock_slew_limit [expr {[env_var_exists_and_non_empty MFU_ECO_CLOCK_SLEW] ? $::env(MFU_ECO_CLOCK_SLEW) : 0.225}]
+set isolated 0
+set clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[string match clk* [[$iterm getMTerm] getName]] && $net ne "NULL" && $net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach net $clock_nets {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    error "eco: clock net [$net getName] matches [llength $sta_net] nets"
+  }
+  set driver ""
+  set macro_pins {}
+  set worst 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+      lappend macro_pins $pin
+    } else {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$driver eq "" || $driver eq "NULL" || $worst <= $clock_slew_limit} continue
+  lassign [$driver getLocation] dx dy
+  foreach macro_pin $macro_pins {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $macro_pin \
+      -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+      -buffer_name mfu_macro_clock_buffer_$isolated -net_name mfu_macro_clock_net_$isolated
+    puts [format "eco: buffer mfu_macro_clock_buffer_%d for %s on %s (register clock slew %.3f ns)" \
+      $isolated [get_full_name $macro_pin] [$net getName] $worst]
+    incr isolated
+  }
+}
+puts "eco: $isolated macro clock pins buffered"
+
 repair_design
+# repair_design reads the SPEF-less nets by wire load (EST-0027) and left a buffer_4
+# driving 723 um and 41 diodes at 1.522 ns against 1.5 (clean rebuild, base_eco3). The
+# driver of each pin still over its slew limit is taken one size up.
+tee -quiet -file $::env(REPORTS_DIR)/7_eco_slew.rpt {report_check_types -max_slew -violators}
+set stream [open $::env(REPORTS_DIR)/7_eco_slew.rpt]
+set upsized {}
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL" || $inst in $upsized} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf))_([0-9]+)$} $master -> family size]} {
+    puts "eco: slew at $name: driver [$inst getName] is $master, left"
+    continue
+  }
+  set sizes [expr {[string match *clkbuf $family] ? {1 2 4 8 16} : {1 2 4 6 8 12 16}}]
+  set next [lsearch -exact $sizes $size]
+  if {$next < 0 || $next == [llength $sizes] - 1} continue
+  set larger ${family}_[lindex $sizes [expr {$next + 1}]]
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  lappend upsized $inst
+  puts "eco: slew at $name: [$inst getName] resized from $master to $larger"
+}
+close $stream
+puts "eco: [llength $upsized] drivers resized for slew"
 # The extraction here read setup 0.30 ns better than sign-off's slow corner with its
 # maximum RC on run flat6 (-0.59 against -0.89 ns), so setup is repaired with that margin.
 repair_timing -setup -setup_margin $::env(MFU_ECO_SETUP_MARGIN) -skip_last_gasp

@@ -246,12 +246,12 @@ xcheck-fails:
 
 # Closure on the routed design, in scripted stages on copies of it: the nets that
 # detailed routing left with markers or antenna faults are routed again
-# (FLOW_VARIANT_reroute), and then three ECO rounds each repair on sign-off's own
+# (FLOW_VARIANT_reroute), and then four ECO rounds each repair on sign-off's own
 # parasitics of the layout before them (signoff run --only parasitics) and reroute what
-# they changed (FLOW_VARIANT_eco1 to _eco3). Run flat9g came from the same sequence:
-# reroute flat9r, then ECO rounds flat9e, flat9f and flat9g.
+# they changed (FLOW_VARIANT_eco1 to _eco4). A round with nothing to repair leaves the
+# layout as it was.
 REROUTED := $(FLOW_VARIANT)_reroute
-CLOSED := $(FLOW_VARIANT)_eco3
+CLOSED := $(FLOW_VARIANT)_eco4
 CLOSED_RESULTS := $(WORK)/results/sky130hd/mfu/$(CLOSED)
 MFU_ECO_SETUP_MARGIN_SPEF ?= 0.15
 # one ECO round: $(1) the variant it starts from, $(2) the new variant
@@ -266,6 +266,7 @@ closure: $(if $(CLOSURE_ONLY),,gds)
 	$(call eco_round,$(REROUTED),$(FLOW_VARIANT)_eco1)
 	$(call eco_round,$(FLOW_VARIANT)_eco1,$(FLOW_VARIANT)_eco2)
 	$(call eco_round,$(FLOW_VARIANT)_eco2,$(FLOW_VARIANT)_eco3)
+	$(call eco_round,$(FLOW_VARIANT)_eco3,$(FLOW_VARIANT)_eco4)
 
 # the whole sign-off on the closed design, then the project's own scripts; every part runs,
 # and the target fails if any of them does

@@ -3,11 +3,10 @@ Moreton-MFU integration notes
 
 ``mfu`` is hardened flat in sky130hd and placed on the chip as one hard block
 with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros inside. Its outline is
-a rectangle 1.6 times as wide, west to east, as it is tall: 2,752.35 x
-1,720.22 um on the signed-off layout (run ``flat9g``), from the synthesized
-area at 46% starting utilization (the specification's floorplan section gives
-the derivation). The LEF gives the
-outline and pins.
+a rectangle 1.6 times as wide, west to east, as it is tall, fixed at RTL
+freeze: 2,753.56 x 1,720.975 um, from the synthesized area at 46% starting
+utilization (the specification's floorplan section gives the derivation). The
+LEF gives the outline and pins.
 
 Views
 -----
@@ -46,12 +45,14 @@ the clocks' source latency is set to zero, so the chip level adds its own. The
 macro's run-time Liberty holds its address and mask pins to its library's
 default slew limit of 0.5 ns, in place of the 0.04 ns that no cell meets.
 
-On run ``flat9g`` (``make views VIEWS_VARIANT=flat9g`` with that run's sign-off
-parasitics), the views give ``result_valid`` a clock-to-output delay from
-``core_clk`` of 5.24 ns at ``ss_100C_1v60`` and 1.87 ns at ``ff_n40C_1v95``,
-at the smallest load of the table; the sessions read a worst setup slack of
-+0.22 ns at the slow corner and a worst hold slack of +0.11 ns at the fast one
-without the input drivers.
+On the signed-off layout (``base_eco4``, written with ``make views
+VIEWS_VARIANT=base_eco4`` and that run's sign-off parasitics), the views give
+``result_valid`` a clock-to-output delay from ``core_clk`` of 5.77 ns at
+``ss_100C_1v60`` and 2.08 ns at ``ff_n40C_1v95``, at the smallest load of the
+table. Without the input drivers, the sessions read a worst setup slack of
++0.21 ns at the slow corner and a worst hold slack of +0.03 ns at the fast one,
+against +0.141 ns with the drivers in sign-off, so inputs driven faster than by
+a ``buf_4`` leave less hold margin at the block's input registers.
 
 The macro has only a typical timing view. The block's Liberty at the slow and
 fast corners times the macro's arcs from that view with a 10% derate, so the
@@ -92,11 +93,11 @@ interface as that clock arrives at the block's pin. A chip that divides
 ``core_clk`` with an enable. In shift mode every clock runs at 20 MHz.
 
 The block's trees add their own latency, which the chip's clock tree must
-allow for at the pins. On run ``flat9g``'s routed layout, the signed-off one,
-sign-off measured a mean arrival at the port registers of 4.53, 2.50 and 1.63 ns
-for ``core_clk`` at the slow, typical and fast corners, 0.86, 0.49 and 0.33 ns
-for ``apb_pclk`` and 3.19, 1.75 and 1.12 ns for ``tlm_clk``
-(``runs/third_pass.rst``).
+allow for at the pins. On the signed-off layout (``base_eco4``), sign-off
+measured a mean arrival at the port registers of 4.72, 2.60 and 1.70 ns for
+``core_clk`` at the slow, typical and fast corners, 0.88, 0.50 and 0.34 ns for
+``apb_pclk`` and 2.53, 1.40 and 0.90 ns for ``tlm_clk``
+(``runs/fourth_pass.rst``).
 
 Resets
 ------
@@ -221,10 +222,10 @@ synchronizers are on no chain.
      - length
    * - 0 to 7
      - ``core_clk``
-     - 1,282 (chains 0 to 2) and 1,281 (chains 3 to 7), run ``flat9g`` (scan shift simulation)
+     - 1,282 (chains 0 to 2) and 1,281 (chains 3 to 7), run ``base_eco4`` (scan shift simulation)
    * - 8
      - ``apb_pclk``
-     - 83, run ``flat9g``
+     - 83, run ``base_eco4``
    * - 9
      - ``tlm_clk``
      - 258

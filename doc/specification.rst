@@ -855,14 +855,18 @@ Closure runs in two scripted stages on copies of the routed database
 that the detailed router's last report or the last antenna check names, removes
 their wires (and an antenna net's diodes), routes them again, globally and in
 detail, with every other wire kept, and gives them one round of antenna repair.
-Three ECO rounds follow (``flow/eco.tcl``), each on the sign-off's own
+Four ECO rounds follow (``flow/eco.tcl``), each on the sign-off's own
 parasitics of the layout before it. A round puts a buffer beside any macro input
 that still breaks an antenna rule and resizes to ``buf_16`` any buffer whose
 input does, puts a buffer halfway along any output port's net whose driver lies
-over 1,000 um from the port, repairs slew, capacitance, setup (to a 0.15 ns
-margin) and hold, legalizes only the new and resized cells, and routes again the
-nets that changed. The sign-off judges the last round's result (runs
-``flat9r`` to ``flat9g`` in ``runs/``).
+over 1,000 um from the port, and gives an SRAM clock pin its own ``clkbuf_16``
+where it shares a leaf net with registers whose clock slew exceeds 0.225 ns at
+the slow corner. It then repairs slew, capacitance, setup (to a 0.15 ns margin)
+and hold, takes the driver of any pin still over its slew limit one size up,
+legalizes only the new and resized cells, and routes again the nets that
+changed. Where the router stops on a pin without an access point (DRT-1231),
+that pin's net loses its wires and the route runs again. The sign-off judges the
+last round's result (runs ``base_reroute`` to ``base_eco4`` in ``runs/``).
 
 Power grid
 ----------

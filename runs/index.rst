@@ -250,6 +250,36 @@ ideal clocks before the tree), not sign-off figures.
      - 0 (router); sign-off's routing, antenna, LVS and DRC pass; SIGNOFF PASS
      - 0.842 (sign-off)
      - ``runs/third_pass.rst``
+   * - ``flat9_eco3``
+     - ``make closure`` on run ``flat9``, every ECO rule from round one
+     - GDS and a whole sign-off run
+     - +0.128 (sign-off)
+     - 0 (sign-off)
+     - +0.118 (sign-off)
+     - not run
+     - 0 (router); SIGNOFF PASS
+     - 0.842 (sign-off)
+     - ``runs/fourth_pass.rst``
+   * - ``base``
+     - clean checkout, ``make signoff NUM_CORES=8``, fixed outline
+     - detailed routing
+     - -0.70 placed; +0.229 after the tree; +0.30 at global route
+     - -1.37 placed
+     - +0.158 after the tree
+     - 193 gcell edges (detailed routing clean)
+     - 0 (router), 0 antenna nets
+     - 0.846 (sign-off of ``base_eco3``)
+     - ``runs/fourth_pass.rst``
+   * - ``base_eco3``
+     - reroute and three ECO rounds on run ``base``
+     - GDS and a whole sign-off run
+     - +0.164 (sign-off)
+     - 0 (sign-off)
+     - +0.151 (sign-off)
+     - not run
+     - 0 (router); SIGNOFF FAIL on clock-pin slew, one net's slew and the record
+     - 0.846 (sign-off)
+     - ``runs/fourth_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks
@@ -261,4 +291,6 @@ Other records: ``runs/cycle_model.rst`` (schedule and port occupancy),
 ``runs/first_pass.rst`` (repair, the command path, constraints, global routing,
 the clock tree), ``runs/signoff_flat6.rst`` (the first whole sign-off run),
 ``runs/second_pass.rst`` (routing fixes, timing-driven placement, the second
-whole sign-off run).
+whole sign-off run), ``runs/third_pass.rst`` (synthesis without recoding, the
+closure stages) and ``runs/fourth_pass.rst`` (fixed outline, the rebuild from a
+clean checkout).

@@ -3,7 +3,7 @@ design = "design.json"
 
 # the flow's variant whose results are judged: signoff run signoff/mfu.toml -D variant=NAME
 [vars]
-variant = "base_eco3"
+variant = "base_eco4"
 
 [files]
 synth = "build/flow/results/sky130hd/mfu/$variant/1_2_yosys.v"

@@ -280,6 +280,16 @@ ideal clocks before the tree), not sign-off figures.
      - 0 (router); SIGNOFF FAIL on clock-pin slew, one net's slew and the record
      - 0.846 (sign-off)
      - ``runs/fourth_pass.rst``
+   * - ``base_eco4``
+     - fourth ECO round on ``base_eco3`` (SRAM clock pins, slew drivers)
+     - GDS and a whole sign-off run
+     - +0.164 (sign-off)
+     - 0 (sign-off)
+     - +0.141 (sign-off)
+     - not run
+     - 0 (router); SIGNOFF PASS, the signed-off layout
+     - 0.846 (sign-off)
+     - ``runs/fourth_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks

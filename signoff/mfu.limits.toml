@@ -1,5 +1,6 @@
 kind = "block"
 kit = "sky130hd"
+# planned size: logic cells of the flow's synthesis at six lanes (the first estimate was about 38,000)
 cells = 76000
 
 [limits]
@@ -118,3 +119,9 @@ value = "200 + 9600 / bench_lanes"
 figure = "model_cycles_spare"
 value = "model_cycles_allowed - bench_model_cycles"
 min = 0
+
+# outline fixed at RTL freeze: die 2,753.56 x 1,720.975 um, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4733000
+max = 4744000

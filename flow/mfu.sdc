@@ -37,8 +37,6 @@ if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # shift mode opens every clock gate and shifts
-  set_case_analysis 1 [get_ports scan_en]
   # shift mode hands the resets to their pins
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -98,9 +96,27 @@ port_budget apb_pclk [dict get $budget other] {scan_in[8]} {scan_out[8]}
 port_budget tlm_clk [dict get $budget tlm] {tlm_in_valid tlm_in_data[*]} {tlm_out_valid tlm_out_data[*]}
 port_budget tlm_clk [dict get $budget other] {scan_in[9]} {scan_out[9]}
 
-# scan_en is timed in shift mode, at the shift clock; the flow leaves it free only so that
-# scan-in paths get hold repair, and its input delay against one clock would time it across
-# to the other two
+# scan_en, against each clock of its own loads
+# The tester changes scan_en between shift and capture with the three shift clocks low, so
+# each register's enable is timed against its own clock only. In func mode the pin is held.
+if {$mode eq "shift"} {
+  foreach clock {core_clk apb_pclk tlm_clk} {
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max [dict get $budget other] -add_delay [get_ports scan_en]
+    set_input_delay {*}$reference -min 0.0 -add_delay [get_ports scan_en]
+  }
+  foreach launch {core_clk apb_pclk tlm_clk} {
+    foreach capture {core_clk apb_pclk tlm_clk} {
+      if {$launch eq $capture} continue
+      # scan_en reaches every domain, and only the capturing register's own clock times it
+      set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
+  }
+}
+
+# The flow leaves scan_en free only so that scan-in paths get hold repair. Its tree is
+# built by location (flow/fanout_tree.tcl) and meets shift mode's 20 ns budget with over
+# 20 ns to spare (run base_eco4), so the flow does not time it.
 if {$mode eq "flow"} {
   set_false_path -from [get_ports scan_en]
 }

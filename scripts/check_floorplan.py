@@ -224,6 +224,24 @@ check(not any(re.match(r"u_telemetry[./]|u_apb_registers[./]", name)
       "a core chain holds a telemetry or APB flop")
 
 
+# port nets, reported: scan_in to the first flop, the last flop to scan_out
+def pin_centre(name):
+    box = block.findBTerm(name).getBPins()[0].getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def distance_um(point, instance):
+    x, y = instances[instance].getLocation()
+    return (abs(x - point[0]) + abs(y - point[1])) / dbu
+
+
+for chain, members in sorted(chains.items()):
+    if all(instance in instances for instance in members):
+        into = distance_um(pin_centre(f"scan_in[{chain}]"), members[0])
+        out = distance_um(pin_centre(f"scan_out[{chain}]"), members[-1])
+        print(f"chain {chain}: {len(members)} flops, first {into:.0f} um from scan_in, last {out:.0f} um from scan_out")
+
+
 # telemetry stages: from each input bit, through buffers only, a flop, then another, then the output
 def sinks(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]

@@ -108,8 +108,10 @@ if {$mode eq "shift"} {
   foreach launch {core_clk apb_pclk tlm_clk} {
     foreach capture {core_clk apb_pclk tlm_clk} {
       if {$launch eq $capture} continue
-      # scan_en reaches every domain, and only the capturing register's own clock times it
-      set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+      # scan_en reaches every domain, and only the capturing register's own clock times it, so across clocks it is held to the shift period
+      set_max_delay 50.0 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+      # scan_en reaches every domain, and only the capturing register's own clock checks its hold
+      set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
     }
   }
 }

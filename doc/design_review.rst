@@ -3,7 +3,8 @@ Moreton-MFU design review
 
 Findings R1 to R9 are the review findings that came with the architecture
 plan, each with the failing case that shows it. Cases C1 to C5 were raised
-against the specification once it was written. Every fix below is part of the
+against the specification once it was written. Findings L1 to L8 were raised
+against the routed layout of the rebuild from a clean checkout. Every fix below is part of the
 specification or the interface document, and each row names the testbench run
 or the check that covers it.
 
@@ -143,3 +144,80 @@ or the check that covers it.
        core keeps its last configuration after an APB reset and runs on the
        default after a core reset, and STATUS bit 5 is high.
      - ``test=config``
+   * - L1
+     - The tree builder hung the SRAMs' ``clk0`` pins on register leaf nets
+       400 to 800 um away; on the rebuild's ``base_eco3`` 15 register clock
+       pins on those nets read 151.6 ps against the 150 ps limit, and the
+       macros were clocked -0.27 to +0.55 ns from their read-data registers
+       at ss (``base_eco4``).
+     - medium
+     - Each macro's clock pin on a ``clkbuf_16`` of its own beside the pin,
+       driven from the input of its read-data clock gate. Judged at the clock
+       tree on a copy of run ``base``: every macro 0.66 to 0.85 ns ahead of
+       its read-data registers at ss, 0.22 to 0.29 ns at ff, so the spread
+       shrank but the offset was not balanced out. Not yet in a clean run, so
+       the signed-off layout keeps the leaf rule and the ECO's buffer for
+       pins on slow leaves.
+     - ``runs/fifth_pass.rst`` (per-macro arrivals, ``scripts/report_clocks.tcl``),
+       branch ``scan-order-macro-clocks``
+   * - L2
+     - Each scan chain, a stripe from west to east, ended near its own last
+       flop, 250 to 2,235 um from its port, and every rebuild needed halfway
+       buffers on four to six port nets.
+     - minor
+     - Chains in wedges around their pins, out and back, ending on the
+       ungated flops nearest to the pins. Re-stitched on run ``base``'s
+       placement, no port net is over 491 um. Not yet in a clean run; the
+       floorplan and scan check reports every chain's port nets.
+     - ``make check-floorplan`` (port-net lines), ``runs/fifth_pass.rst``
+   * - L3
+     - ``scan_en`` was a constant in both sign-off modes, so its tree of
+       about 10,900 enables was timed in no mode.
+     - medium
+     - Shift mode times ``scan_en`` against each shift clock with its 20 ns
+       budget and no case analysis, with false paths between the clocks.
+     - sign-off, shift mode (``runs/fifth_pass.rst``: setup +21.4 ns, hold
+       +0.24 ns at ff on ``base_eco4``)
+   * - L4
+     - The README's setup and hold figures did not say that paths through the
+       SRAMs rest on the macro's typical-only view with a 10% derate.
+     - minor
+     - Marked as estimates in the README, as in the integration notes.
+     - README targets table
+   * - L5
+     - The integration notes gave no share of the 3% IR limit for the block.
+     - minor
+     - The block's share of each rail, its measured drop and the chip's
+       part are stated.
+     - integration notes, power
+   * - L6
+     - Sign-off counts 7,454 excepted endpoints under 10 exceptions, and no
+       document listed them.
+     - minor
+     - A constraints section in the specification lists each exception, its
+       reason and its endpoints by mode.
+     - specification, constraints
+   * - L7
+     - Mutant 102 lets the column builder leave its wait for a first term
+       still in its command register, before a batch and before it reports
+       done. Every stream that can hold that term was worked through. Before
+       done only the composite copy of joint 1 could, and it always takes the
+       inertia port before the builder's first term of joint 1, so done never
+       comes early. Before a batch the early exit can put the next batch on
+       the one column lane instead of four, for trees with more than one joint
+       on the base. That moved result frames up to 11 cycles earlier and
+       changed no result or flag.
+     - minor
+     - None in the RTL. The specification gives no per-model latency, so no
+       bench check can see the change. The wait stays because it guards stage
+       A's hand-over, and the mutant stays a survivor.
+     - ``runs/mutants.rst`` (survivor 102), ``test=random`` (the mutant
+       passes bit-exact), ``test=workload`` (no cycle changes)
+   * - L8
+     - The rebuild's placement read -0.70 ns on two ``column_saturation``
+       endpoints (an ``a21oi_1`` driving 43 fF), over the 5% target of
+       -0.625 ns, with ideal clocks.
+     - minor
+     - None yet. Met after the tree (+0.229 ns) and at sign-off; listed with
+       its figure.
+     - ``runs/fourth_pass.rst``

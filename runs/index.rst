@@ -287,9 +287,41 @@ ideal clocks before the tree), not sign-off figures.
      - 0 (sign-off)
      - +0.141 (sign-off)
      - not run
-     - 0 (router); SIGNOFF PASS, the signed-off layout
+     - 0 (router); SIGNOFF PASS
      - 0.846 (sign-off)
      - ``runs/fourth_pass.rst``
+   * - ``base``, commit 6496f76
+     - clean checkout, ``make signoff NUM_CORES=6``
+     - detailed routing
+     - -0.70 placed; +0.229 after the tree; +0.067 at global route
+     - -1.37 placed
+     - +0.158 after the tree
+     - 193 gcell edges (detailed routing clean)
+     - 0 (router)
+     - 0.846 (sign-off of ``base_eco4``)
+     - ``runs/fifth_pass.rst``
+   * - ``base_eco4``, commit 6496f76
+     - reroute and four ECO rounds of the same ``make signoff``
+     - GDS and a whole sign-off run
+     - +0.162 (sign-off)
+     - 0 (sign-off)
+     - +0.151 (sign-off)
+     - not run
+     - 0 (router); SIGNOFF PASS, the signed-off layout
+     - 0.846 (sign-off)
+     - ``runs/fifth_pass.rst``
+   * - ``f123``
+     - run ``base``'s placement stitched again (chains out and back from
+       their pins), each SRAM clock on its own buffer
+     - global route, stopped in repair
+     - +0.301 after the tree; -1.10 at global route before repair, -0.037
+       when stopped
+     - not recorded
+     - +0.069 after the tree (under the 0.15 margin)
+     - 232 gcell edges
+     - not run
+     - not measured
+     - ``runs/fifth_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks
@@ -302,5 +334,6 @@ Other records: ``runs/cycle_model.rst`` (schedule and port occupancy),
 the clock tree), ``runs/signoff_flat6.rst`` (the first whole sign-off run),
 ``runs/second_pass.rst`` (routing fixes, timing-driven placement, the second
 whole sign-off run), ``runs/third_pass.rst`` (synthesis without recoding, the
-closure stages) and ``runs/fourth_pass.rst`` (fixed outline, the rebuild from a
-clean checkout).
+closure stages), ``runs/fourth_pass.rst`` (fixed outline, the rebuild from a
+clean checkout) and ``runs/fifth_pass.rst`` (the signed-off rebuild of commit
+6496f76, scan_en timing, the macro clock branch and the scan order).

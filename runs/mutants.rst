@@ -5,8 +5,12 @@ Sign-off's mutant check (``signoff run signoff/mfu.toml --only mutants``, the
 default draw) caught 24 of 30 mutants over all modules on the first passing
 bench, and 26 of 30 after the bench grew. A frame whose column walk saturates
 (``saturation`` case, last model) was then added to the vectors for survivor
-13, which it now catches. The draw's figures after that change are 27 of 30
-over all modules (90%) and 19 of 20 in control logic (95%).
+13 of that draw, which it now catches.
+
+The sign-off of run ``base_eco4`` and a later ``--only mutants`` run on the
+same RTL and bench (signoff 1.6d) drew the same mutants and gave 26 of 30 over
+all modules (86.7%) and 18 of 20 in control logic (90%), against bars of 26
+and 14. Two mutants were set aside by the tool's rule and redrawn.
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +26,115 @@ over all modules (90%) and 19 of 20 in control logic (95%).
      - ``mfu_operand_fetch``, command kind of the column stream
      - it only makes BASE commands count as reading operand a, and the
        column builder's BASE commands carry an immediate, which uses no port
-   * - 30
+   * - 20
+     - ``mfu_mac_lane``, lane 1's early retire condition inverted
+     - not examined yet
+   * - 31
      - ``mfu_column_builder``, a constant in the PHASE_LEVEL capture index
-     - outside PHASE_LEVEL no command uses the captured immediate
+     - outside PHASE_LEVEL no command uses the captured immediate (drawn as
+       30 before)
+   * - 100
+     - ``mfu_lane_arbiter``, the command kind term of ``lanes_ready``
+     - not examined yet
    * - 102
-     - ``mfu_column_builder``, ``quiet`` ignores a waiting clear
-     - leaves a wait state a cycle or two early before a batch, which changes
-       no result and, in the runs compared, no result timing
+     - ``mfu_column_builder``, ``quiet`` ignores a clear that waits in the
+       command register
+     - below: it can only change which lanes the next batch of columns
+       uses, which moves result timing and no result or flag
 
-Survivors 10, 18 and 30 were checked with monitors bound into a build of the
+Survivors 10, 18 and 31 were checked with monitors bound into a build of the
 unchanged RTL over all twelve bench runs, which counted no case in which the
-mutated signal could differ. Survivor 102 stays a survivor: only a check on a
-per-model latency, which the specification does not give, could see it.
+mutated signal could differ.
+
+Survivor 102
+------------
+
+The column builder waits in two states until ``quiet`` is high: in
+PHASE_BATCH_WAIT before each batch of columns, and in PHASE_FINISH before it
+reports done to stage A. ``quiet`` is the arbiter's ``stream_idle`` for the
+column stream (every accumulation that the stream started has retired), and
+also low while a first term (a TERM with ``clear``) sits in the builder's
+command register, because the arbiter counts an accumulation only from that
+term's acceptance. The mutant drops the second condition. It differs only in
+a cycle where the builder is in one of the two states, every column
+accumulation has retired, and a first term is still held in the register.
+
+The search for such a cycle went as follows.
+
+#. A held first term can only be the stream's last command, and the
+   accumulations before it take eight to nine cycles to retire (fetch, lane
+   pipeline and write-back). The term must therefore be refused for that
+   long in a row.
+#. The arbiter refuses a first term while its lane has four accumulations in
+   flight, while another stream owns the lane with accumulations in flight or
+   offers a first term to it, or while the operand-file slot that it writes is
+   pending. The fetch refuses it while a debug read, a lane's write-back or
+   the composite stream takes a macro that it reads. Refusal by credits, or
+   by a slot of the column stream's own, means column accumulations in
+   flight, so ``stream_idle`` is low as well.
+#. At six lanes stage B uses lanes 4 and 5, and the column stream lanes 0
+   to 3. Stage B reads and writes only the other column buffer, so it never
+   takes a port that stage A reads. Back-pressure on result-out, which
+   stalls stage B, cannot hold a column command. A debug read takes its
+   macro for one cycle, and a second read needs a new APB access. Only the
+   composite stream can hold a column command that long.
+#. PHASE_FINISH. The last command is always the sixth first term of joint 1's
+   column (``H[1][1]`` and ``n[2]``), because joint 1 is in the last batch, at
+   the last level, and has no parent to walk to. All six terms of a column's
+   start go to one lane in a row. Joint 1's column starts when ``progress``
+   is at most 2. If the batch began with ``progress`` at 1, the composite pass
+   was over. Otherwise ``progress`` is 2, which only the settle of joint 2 on
+   the base sets, and the composite pass has joint 1 left: nothing to issue
+   if joint 1 has children, or the copy of its own inertia, ten reads of the
+   inertia macro in ten cycles, if it is a leaf. The copy's first command
+   reaches its register at the same edge as the builder's first term of
+   joint 1 at the earliest, and the composite stream goes first on a shared
+   port, so all six terms wait behind the whole copy and then issue in order,
+   with the lane's credits as their only wait. No term is held alone, and the
+   hand-over never comes early.
+#. PHASE_BATCH_WAIT. The held command is the last tau copy before the first
+   batch, or the last first term of a column whose joint sits on the base and
+   ends its batch. The mutant enters PHASE_BATCH_BASE a few cycles early. The
+   batch's BASE commands queue behind the held term in the same register,
+   and every lane applies slot offsets and bases in command order, so no
+   accumulation sees a changed offset. What moves is the cycle in which
+   ``progress`` is sampled. Where the design, a few cycles later, finds the
+   composite pass over and walks the next batch on four lanes, the mutant
+   can still see it running and walk on the one column lane. The walks are
+   independent and may be interleaved freely (specification, section
+   Algorithm), and each ``H`` entry is the same lane operation on either
+   lane, so every result and flag is the same.
+
+Had the mutant's early done happened at PHASE_FINISH, stage A would have
+flipped its buffer bit three cycles later, and the held term would have read
+and written the next knot point's buffers. The wait stays in the RTL for
+that reason, although no port sequence reaches it with the present streams.
+
+The argument was checked with a monitor bound into a build of the unchanged
+RTL, which reported each cycle of the mutant's condition, and with a build of
+the mutant, on the twelve bench runs and on 230 extra streams of 24 frames
+each, run as ``test=random`` from cases that the model wrote outside the
+repository (trees of 1 to 16 joints, with 0 to 90% of the joints after the
+first on the base, random gaps on both links and random debug reads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - result
+   * - the mutant's condition in PHASE_BATCH_WAIT
+     - 1,067 times in the 230 streams, 1 to 15 cycles each
+   * - the mutant's condition in PHASE_FINISH
+     - none, in the bench runs or the 230 streams
+   * - mutant against the model
+     - ``BENCH PASS`` on all 230 streams and the bench runs
+   * - ``result_last`` cycle, five of the streams with gap-free links
+     - 0 to 18 of 24 frames earlier by 1 to 11 cycles, none later
+   * - ``test=workload``
+     - the same cycle for every port event
+
+Result timing is the only port-visible change, and only for trees with more
+than one joint on the base. The specification gives no per-model latency and
+states throughput for the 12-joint serial chain alone, where the mutant
+changes no cycle. No check written from the specification can catch it, so
+survivor 102 stays a survivor, and the design is unchanged.

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all kit synth floorplan place cts route gds eco reroute closure ci-flow signoff early \
 	check-floorplan check-floorplan-fails withdrawn-macro power-sources scan-shift scan-shift-fails \
-	xcheck xcheck-fails views timing clean-flow FORCE
+	xcheck xcheck-fails views timing unit-cells exception-endpoints clock-report clean-flow FORCE
 all: gds
 
 # stage inputs
@@ -277,6 +277,29 @@ signoff: closure power-sources
 	$(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(CLOSED_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
+
+# cell count by unit, from the flow's synthesis with the hierarchy kept
+unit-cells: $(STAMPS)/kit.done
+	mkdir -p $(WORK)/unit_cells
+	KIT=build/kit OUT=$(WORK)/unit_cells yosys -q -l $(WORK)/unit_cells/yosys.log -c scripts/unit_cells.tcl
+
+# endpoints under each timing exception, per mode, on the closed variant and sign-off's parasitics
+EXCEPTION_PARASITICS ?= $(WORK)/signoff/parasitics
+exception-endpoints:
+	for mode in func shift; do \
+		MFU_MODE=$$mode ODB=$(CLOSED_RESULTS)/6_final.odb SPEF=$(EXCEPTION_PARASITICS)/ss_100C_1v60.spef \
+			openroad -exit -no_splash -threads 2 scripts/exception_endpoints.tcl \
+			| tee $(WORK)/exception_endpoints.$$mode.log; \
+	done
+
+# clock insertion by clock and each SRAM's clock pin against its read-data registers
+clock-report:
+	for corner in slow fast; do \
+		spef=$$([ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95); \
+		CORNER=$$corner ODB=$(CLOSED_RESULTS)/6_final.odb SPEF=$(EXCEPTION_PARASITICS)/$$spef.spef \
+			openroad -exit -no_splash -threads 2 scripts/report_clocks.tcl \
+			| tee $(WORK)/clock_report.$$corner.log; \
+	done
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

@@ -97,8 +97,8 @@ port_budget tlm_clk [dict get $budget tlm] {tlm_in_valid tlm_in_data[*]} {tlm_ou
 port_budget tlm_clk [dict get $budget other] {scan_in[9]} {scan_out[9]}
 
 # scan_en, against each clock of its own loads
-# The tester changes scan_en between shift and capture with the three shift clocks low, so
-# each register's enable is timed against its own clock only. In func mode the pin is held.
+# The tester changes scan_en between shift and capture with the three shift clocks low,
+# and the shift clocks run in phase. In func mode the pin is held.
 if {$mode eq "shift"} {
   foreach clock {core_clk apb_pclk tlm_clk} {
     set reference [at_mean_arrival $clock]
@@ -108,9 +108,7 @@ if {$mode eq "shift"} {
   foreach launch {core_clk apb_pclk tlm_clk} {
     foreach capture {core_clk apb_pclk tlm_clk} {
       if {$launch eq $capture} continue
-      # scan_en reaches every domain, and only the capturing register's own clock times it, so across clocks it is held to the shift period
-      set_max_delay 50.0 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
-      # scan_en reaches every domain, and only the capturing register's own clock checks its hold
+      # the shift clocks run in phase, so across them scan_en keeps the shift period for setup, and only each register's own clock checks its hold
       set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
     }
   }
@@ -132,10 +130,10 @@ foreach reset {core_rst_n apb_presetn tlm_rst_n} {
 }
 
 # core and APB crossings
-# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
+set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks apb_pclk]
+# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
+set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock apb_pclk] -to [get_clocks core_clk]
 # the synchronizers and the held data need no hold check across unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # the synchronizers and the held data need no hold check across unrelated clocks

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all kit synth floorplan place cts route gds eco reroute closure ci-flow signoff early \
 	check-floorplan check-floorplan-fails withdrawn-macro power-sources scan-shift scan-shift-fails \
-	xcheck xcheck-fails views timing unit-cells exception-endpoints clock-report clean-flow FORCE
+	xcheck xcheck-fails views timing unit-cells exception-endpoints clock-report views-read views-read-fails clean-flow FORCE
 all: gds
 
 # stage inputs
@@ -204,15 +204,17 @@ views:
 	grep -v '^set_driving_cell' flow/mfu.sdc > $(VIEWS)/mfu_views.sdc
 	! grep -q set_driving_cell $(VIEWS)/mfu_views.sdc
 	CORNER=slow ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/ss_100C_1v60.spef \
-		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ss_100C_1v60.lib LEF=$(VIEWS)/mfu.lef \
+		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ss_100C_1v60.lib LEF=$(VIEWS)/mfu.lef NETLIST=$(VIEWS)/mfu.v \
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/slow.log
+	# the abstract obstructs every layer that the block uses; met5 outside the straps belongs to the chip
+	awk '/^  OBS/ { obs = 1 } obs && /^ *LAYER/ { skip = ($$2 == "met5") } /^  END$$/ { obs = 0; skip = 0 } !skip' \
+		$(VIEWS)/mfu.lef > $(VIEWS)/mfu.lef.new && mv $(VIEWS)/mfu.lef.new $(VIEWS)/mfu.lef
 	CORNER=fast ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/ff_n40C_1v95.spef \
 		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ff_n40C_1v95.lib \
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/fast.log
-	test -s $(VIEWS)/mfu_ss_100C_1v60.lib -a -s $(VIEWS)/mfu_ff_n40C_1v95.lib -a -s $(VIEWS)/mfu.lef
+	test -s $(VIEWS)/mfu_ss_100C_1v60.lib -a -s $(VIEWS)/mfu_ff_n40C_1v95.lib -a -s $(VIEWS)/mfu.lef -a -s $(VIEWS)/mfu.v
 	rm $(VIEWS)/mfu_views.sdc
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/mfu.gds
-	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/mfu.v
 	cp $(VIEWS_PARASITICS)/ss_100C_1v60.spef $(VIEWS_PARASITICS)/ff_n40C_1v95.spef $(VIEWS)/
 	cp flow/mfu.sdc $(VIEWS)/mfu.sdc
 
@@ -300,6 +302,24 @@ clock-report:
 			openroad -exit -no_splash -threads 2 scripts/report_clocks.tcl \
 			| tee $(WORK)/clock_report.$$corner.log; \
 	done
+
+# read the hand-off views back against the specification, the GDS, the block on sign-off's
+# parasitics and the netlist, and print the figures of doc/integration.rst
+VIEWS_SIGNOFF ?= $(WORK)/signoff
+VIEWS_READ = $(or $(PYTHON_EXE),python3) scripts/read_views.py --views $(VIEWS) --kit build/kit \
+	--results $(VIEWS_RESULTS) --signoff $(VIEWS_SIGNOFF)
+views-read:
+	$(VIEWS_READ) --work $(WORK)/views_read 2>&1 | tee $(WORK)/views_read.log
+
+# the read-back must refuse a LEF with result_valid moved to the west edge and model_valid removed
+views-read-fails:
+	mkdir -p $(WORK)/views_read_fails
+	sed -f tests/cases/views_lef_pin_moved.sed $(VIEWS)/mfu.lef > $(WORK)/views_read_fails/mfu.lef
+	! $(VIEWS_READ) --only lef,gds --lef $(WORK)/views_read_fails/mfu.lef --work $(WORK)/views_read_fails \
+		2>&1 | tee $(WORK)/views_read_fails.log
+	grep -q "FAIL lef/ports: .*missing model_valid" $(WORK)/views_read_fails.log
+	grep -q "FAIL lef/side/result_out: result_valid is on the west edge" $(WORK)/views_read_fails.log
+	grep -q "FAIL gds/pins: .*result_valid" $(WORK)/views_read_fails.log
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

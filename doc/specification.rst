@@ -441,7 +441,10 @@ operand register:
 A debug read from APB goes through the same path. ``mfu_operand_fetch``
 counts its latency on ``core_clk`` from the cycle that loads the address
 register to the cycle that loads the operand register, and the count reads as
-``FETCH_CYCLES``. The count is 4.
+``FETCH_CYCLES``. The count is 4, as planned on the withdrawn 512x32 shape.
+The testbench reads 4 (``FIGURE fetch_cycles``) on the final RTL and on the
+final netlist of run ``base_eco4``, in sign-off's ``bench`` and ``gatesim``
+checks.
 
 Memories
 --------
@@ -508,9 +511,122 @@ eight models after two for warm-up. It must not exceed::
     200 + 9600 / LANES
 
 which is 1,400 cycles at 8 lanes and 1,800 at 6. ``LANES`` lies between 6 and
-10 and is chosen at first synthesis to bring the block near 38,000 standard
-cells. The testbench's workload run reports the measured figure as
+10 and is 6. The testbench's workload run reports the measured figure as
 ``FIGURE model_cycles`` with the lane count as ``FIGURE lanes``.
+
+The budget is the plan on the withdrawn 512x32 shape. The rebanked block has
+6 lanes, so its budget is 1,800 cycles, and the testbench reads 1,772 cycles
+on the final RTL and on the final netlist of run ``base_eco4``, in sign-off's
+``bench`` and ``gatesim`` checks (four gate-level runs, from three random
+initial states and from all ones).
+
+Six lanes, the fewest allowed, come nearest the hand-off estimate of about
+38,000 standard cells, and at 8 lanes the first synthesized RTL missed the
+budget above (``runs/lane_count.rst``). The planned size is 76,000 logic cells
+at six lanes, counted as sign-off counts them (buffers and ties aside) in the
+flow's flat synthesis. Sign-off read 76,153 logic cells of 79,399 synthesized
+cells on run ``base_eco4``, so the estimate was about half the planned size.
+
+``scripts/unit_cells.tcl`` (``make unit-cells``) repeats the flow's synthesis
+with the settings of ``flow/config.mk`` but keeps the hierarchy (Yosys
+``synth -hieropt`` without ``-flatten``), and counts the cells of each unit.
+The table is its run on the frozen RTL in a checkout of commit d7cffea, as
+the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - cells
+     - logic cells
+     - share of logic cells
+     - registers
+   * - MAC lanes, with their operand files, multipliers and accumulators
+     - six ``mfu_mac_lane``
+     - 61,221
+     - 58,983
+     - 64.0%
+     - 5,694
+   * - fetch and crossbar
+     - ``mfu_operand_fetch``, ``mfu_operand_crossbar``, eight
+       ``mfu_sram_bank`` (read-data registers)
+     - 8,875
+     - 8,265
+     - 9.0%
+     - 1,691
+   * - loader
+     - ``mfu_model_loader``
+     - 1,042
+     - 1,000
+     - 1.1%
+     - 269
+   * - inertia accumulator
+     - ``mfu_inertia_accumulator``
+     - 4,809
+     - 4,534
+     - 4.9%
+     - 731
+   * - column builder
+     - ``mfu_column_builder``
+     - 3,628
+     - 3,422
+     - 3.7%
+     - 448
+   * - sparse factorizer
+     - ``mfu_sparse_factorizer``
+     - 2,369
+     - 2,263
+     - 2.5%
+     - 422
+   * - solver
+     - ``mfu_solver``
+     - 1,955
+     - 1,779
+     - 1.9%
+     - 301
+   * - reciprocal
+     - ``mfu_pivot_reciprocal``
+     - 6,827
+     - 6,663
+     - 7.2%
+     - 264
+   * - registers
+     - ``mfu_apb_registers``, ``mfu_core_registers``, with their
+       synchronizers
+     - 2,030
+     - 1,959
+     - 2.1%
+     - 339
+   * - telemetry
+     - ``mfu_telemetry_pipe``
+     - 258
+     - 258
+     - 0.3%
+     - 258
+   * - other
+     - ``mfu_lane_arbiter`` (2,802 cells), three ``mfu_reset_synchronizer``
+       and the logic of ``mfu`` itself (262 cells)
+     - 3,085
+     - 2,990
+     - 3.2%
+     - 186
+   * - total
+     -
+     - 96,099
+     - 92,116
+     - 100%
+     - 10,603
+
+The hierarchical total is 16,700 cells (21%) over the 79,399 of the flow's
+flat synthesis (run ``base``, the netlist of ``base_eco4``), and its logic
+cells are 15,963 (21%) over. Its standard-cell area, 0.668 mm2, is 11% over
+the flat 0.602 mm2. The registers agree within five (10,603 against 10,598),
+so the difference lies in the combinational logic, which flat synthesis
+optimizes across the units' ports and maps as one netlist. The hierarchical
+netlist holds 16,272 more ``nand2_1`` cells than the flat one. The table
+therefore gives each unit's share, and the flat count remains the block's
+size. The six lanes hold about two thirds of the logic.
 
 The schedule's own figures come from the cycle model,
 ``model/cycle_model.py``, which counts lane slots and SRAM port accesses per
@@ -618,6 +734,195 @@ Both modes are timed at the slow corner (ss, 1.60 V, 100 C) and the fast
 corner (ff, 1.95 V, -40 C). The three clocks stay asynchronous to each other
 in both modes.
 
+Constraints
+-----------
+
+``flow/mfu.sdc`` constrains both modes. Sign-off reads it once for each mode,
+with ``MFU_MODE`` set to ``func`` or ``shift``. The flow reads it without
+``MFU_MODE`` and then times a mode of its own, ``flow``, with the functional
+clocks and ``scan_en`` free, so that hold repair also covers the scan-in
+paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - periods (``core_clk``, ``apb_pclk``, ``tlm_clk``)
+     - setup uncertainty
+     - hold uncertainty
+     - case analysis
+   * - ``func``
+     - 12.5, 25.0 and 16.0 ns
+     - 0.375, 0.75 and 0.48 ns
+     - 0.05 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - 50 ns each
+     - 1.5 ns each
+     - 0.05 ns
+     - ``test_mode`` 1
+   * - ``flow``
+     - 12.5, 25.0 and 16.0 ns
+     - 0.375, 0.75 and 0.48 ns
+     - 0.05 ns
+     - ``test_mode`` 0
+
+Setup uncertainty is 3% of each period. Every cell and net is derated by 5%
+(0.95 early, 1.05 late), and the SRAM's cell delays by 10% (0.90 and 1.10),
+because the macro has only a typical timing view. Every input is driven by a
+``sky130_fd_sc_hd__buf_4``, every output carries 10 fF, and the transition
+limit is 1.5 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port's budget is the time that the logic outside the block takes, set as
+the maximum input or output delay, with a minimum of 0. It is counted from
+the mean clock arrival at the block's registers. The reference is the register
+clock pin whose latency is nearest the mean latency of that clock's registers
+at every corner (``at_mean_arrival`` from the sign-off's SDC procedures, given as
+``-reference_pin``). The block's clock insertion delay therefore neither takes
+from a budget nor adds to it, and the chip must match that mean arrival. Before
+the trees are built the reference is the ideal clock. The path inside the block
+between the port and its register keeps the period less the budget and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - share of the period
+     - left inside the block
+   * - ``model_valid``, ``model_last``, ``model_data``, ``model_ready``
+     - ``core_clk``
+     - 5.6 ns
+     - 45%, the adjacent kinematics block
+     - 6.525 ns
+   * - ``result_ready``, ``result_valid``, ``result_last``, ``result_data``
+     - ``core_clk``
+     - 6.25 ns
+     - 50%, the MPC solver across the die
+     - 5.875 ns
+   * - ``apb_*``
+     - ``apb_pclk``
+     - 10.0 ns
+     - 40%
+     - 14.25 ns
+   * - ``tlm_in_*``, ``tlm_out_*``
+     - ``tlm_clk``
+     - 8.0 ns
+     - 50%
+     - 7.52 ns
+   * - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - ``core_clk``
+     - 6.25 ns
+     - 50%
+     - 5.875 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_pclk``
+     - 6.25 ns
+     - 25%
+     - 18.0 ns
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``tlm_clk``
+     - 6.25 ns
+     - 39%
+     - 9.27 ns
+   * - every port in shift mode, and ``scan_en`` against each of the three
+       clocks
+     - the clock of its registers
+     - 20.0 ns
+     - 40%
+     - 28.5 ns
+
+The reset pins have no budget and are bounded by a delay limit (below).
+``test_mode`` is held by case analysis in every mode, and ``scan_en`` in
+functional mode.
+
+Exceptions
+~~~~~~~~~~
+
+The table lists every path exception with the endpoints that it covers at the
+slow corner. An exception covers the endpoints of the paths that its
+``-from``, ``-through`` and ``-to`` select, each endpoint once, setup and hold
+together, with every delay limit in force and no false path yet.
+``scripts/exception_endpoints.tcl`` counts them in one mode on a routed
+database and its parasitics, in the same way as sign-off. With the
+constraints of commit 6496f76 on run ``base_eco4`` it counted 190 excepted
+endpoints in functional mode and 7,264 in shift mode, and 29,849 and 29,861
+timed endpoints, which are sign-off's 7,454 and 59,710. The figures below are
+its count on run ``base_eco4``'s layout and sign-off parasitics with the
+constraints of commit d7cffea, which sign-off has not yet judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+     - ``func``
+     - ``shift``
+   * - ``set_max_delay 12.5 -ignore_clock_latency -from`` each reset pin
+     - Assertion is asynchronous and release passes a reset synchronizer, or
+       in shift mode the ``test_mode`` bypass with the pin held by the tester,
+       so the pin needs only a bound.
+     - 3 (``core_rst_n``), 3 (``apb_presetn``), 3 (``tlm_rst_n``)
+     - 3,476, 67, 4
+   * - ``set_false_path -hold -from`` each reset pin
+     - Removal is covered by the reset synchronizer at release, and the tester
+       holds the pin while it shifts.
+     - 3, 3, 3
+     - 3,476, 67, 4
+   * - ``set_max_delay 12.5 -ignore_clock_latency``, ``core_clk`` to
+       ``apb_pclk``
+     - Request, acknowledge and status levels pass ``mfu_synchronizer``, and
+       the held data is qualified by them.
+     - 38
+     - 120
+   * - the same, ``apb_pclk`` to ``core_clk``
+     - as above
+     - 48
+     - 10,317
+   * - ``set_false_path -hold``, ``core_clk`` to ``apb_pclk``
+     - The synchronizers and the held data need no hold check between
+       unrelated clocks.
+     - 38
+     - 120
+   * - the same, ``apb_pclk`` to ``core_clk``
+     - as above
+     - 48
+     - 10,317
+   * - ``set_false_path -from`` one clock ``-through scan_en -to`` another,
+       for the six pairs (shift mode only)
+     - ``scan_en`` changes while the three shift clocks are stopped, so each
+       register's enable is timed against its own clock only.
+     - none
+     - 83 (``core_clk`` to ``apb_pclk``), 258 (``core_clk`` to ``tlm_clk``),
+       10,269 (``apb_pclk`` to ``core_clk``), 258 (``apb_pclk`` to
+       ``tlm_clk``), 10,269 (``tlm_clk`` to ``core_clk``), 83 (``tlm_clk`` to
+       ``apb_pclk``)
+   * - ``set_false_path -from scan_en`` (flow mode only)
+     - The flow leaves ``scan_en`` free only so that scan-in paths get hold
+       repair. Its tree is built by location and meets the 20 ns shift budget
+       by over 20 ns (run ``base_eco4``).
+     - not read
+     - not read
+   * - total
+     -
+     - 190
+     - 49,188
+
+Together that is 49,378 excepted endpoints, of 29,849 timed endpoints in
+functional mode and 40,471 in shift mode. In shift mode ``scan_en`` has input
+delays against all three clocks, so the scan enables of the core and APB
+registers also end paths between ``core_clk`` and ``apb_pclk``. The crossing
+exceptions therefore cover them too: 83 APB enables from ``core_clk`` and
+10,269 core enables from ``apb_pclk``. The false paths through ``scan_en``
+take precedence over the delay limits, so each enable is still timed against
+its own clock only. Sign-off also counts the case analysis of each mode among
+its 10 exceptions, and case analysis covers no endpoint in this figure.
+
 Test
 ----
 
@@ -664,6 +969,17 @@ unit and one per group of read-data registers, and the test enable of each is
 The SRAMs are not scanned. The address registers that drive them and the
 read-data registers that capture from them are on the core chains.
 
+Shift runs at 20 MHz on all three clocks (50 ns), and ``scan_en`` changes only
+while the three shift clocks are low. In shift mode the constraints time
+``scan_en`` as an input against each shift clock with a 20 ns budget from the
+mean clock arrival, so that the enable tree of about 10,900 loads settles
+within the shift period, and each register's enable against its own clock
+only. On run ``base_eco4`` of commit 6496f76 the enables meet setup by 21.4 ns
+and hold by 0.24 ns at the fast corner (``runs/fifth_pass.rst``). The chains
+are stripes from west to east, so the outer chains start or end up to 2,235 um
+from their pins, and the ECO puts a buffer halfway along a long scan port net.
+The floorplan and scan check reports each chain's port nets.
+
 Floorplan
 ---------
 
@@ -686,7 +1002,9 @@ area plus the area of the eight macros, over the core area.
      - 8 x 190,713 um2
    * - standard cells
      - about 0.48 mm2
-     - estimate for about 38,000 cells
+     - the hand-off estimate of about 38,000 cells. The planned size is
+       76,000 logic cells at six lanes (section Throughput), and the outline
+       below is fixed from its measured area
    * - core area
      - 4.36 mm2
      - (1.526 + 0.48) / 0.46
@@ -893,8 +1211,10 @@ belongs to the chip.
 The static drop is at most 3% of the supply on each rail. The logic's power
 comes from the activity of the testbench's workload run, and each SRAM counts
 4 mW, because the macro has no characterized power. The chip's drop up to the
-strap ends adds to the block's, so the 3% is the block's share of the chip's
-budget and not the whole of it.
+strap ends adds to the block's, so the 3% is shared between the levels: the
+block's part is 1% (18 mV) on each rail and the chip's grid takes the other 2%
+up to the strap ends. Sign-off holds the block to the whole 3%; the block
+measures 0.36% (integration notes, power).
 
 Clock tree
 ----------
@@ -908,7 +1228,19 @@ stage groups are balanced against each other.
 
 The flow builds the ``core_clk`` tree with the SRAMs' clock pins taken off,
 and then puts each on the register tree's leaf net nearest to it
-(``flow/pre_cts.tcl``, ``flow/macro_clocks.tcl``). Left on, they share one
+(``flow/pre_cts.tcl``, ``flow/macro_clocks.tcl``). Where that leaf's registers
+read over 0.225 ns of clock slew at the slow corner, the ECO gives the SRAM pin
+a ``clkbuf_16`` of its own beside the leaf buffer. The read-data registers
+that sample each SRAM sit behind a clock gate and its own short tree, and on
+run ``base_eco4`` of commit 6496f76 the SRAMs were clocked between 0.27 ns
+before and 0.55 ns after them at the slow corner (``scripts/report_clocks.tcl``).
+A branch of its own for each SRAM was tried and not adopted
+(``runs/fifth_pass.rst``).
+
+The chip must match the block's clock insertion, the mean arrival at the
+registers from the clock pin: ``core_clk`` 4.71 ns at ss, 2.60 ns at tt and
+1.70 ns at ff on run ``base_eco4`` of commit 6496f76. A change to the trees
+must not make it larger. Left on, they share one
 tree with the clock gates, which the tree builder balances against the
 registers coarsely: on run ``flat4`` the SRAMs were clocked 2 ns before the
 registers (``runs/first_pass.rst``).

@@ -1,5 +1,5 @@
 # Hand-off timing view of the routed block for one corner, and its abstract LEF.
-# usage: CORNER=slow|fast ODB=... SPEF=... SDC=... LIB=... [LEF=...] openroad -exit scripts/write_views.tcl
+# usage: CORNER=slow|fast ODB=... SPEF=... SDC=... LIB=... [LEF=...] [NETLIST=...] openroad -exit scripts/write_views.tcl
 #
 # One corner is loaded per session: with both loaded, write_timing_model gives the fast
 # view the slow corner's clock-to-output delays. SDC is the func-mode constraint file
@@ -39,4 +39,19 @@ report_worst_slack -min
 write_timing_model -scene $::env(CORNER) $::env(LIB)
 if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}
+
+# The netlist keeps the antenna diodes, which the SPEF names, and leaves out fill, decap
+# and tap cells. The flow's own 6_final.v drops the diodes, so 1,209 nets of each SPEF
+# read as partly annotated against it (run base_eco4).
+if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {__(fill|decap|tap|lpflow_decapkapwr)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(NETLIST)
 }

@@ -175,7 +175,9 @@ or the check that covers it.
        about 10,900 enables was timed in no mode.
      - medium
      - Shift mode times ``scan_en`` against each shift clock with its 20 ns
-       budget and no case analysis, with false paths between the clocks.
+       budget and no case analysis. Its hold across clocks is false, and the
+       core and APB crossing limits start from registers, so that they do
+       not cut its budget.
      - sign-off, shift mode (``runs/fifth_pass.rst``: setup +21.4 ns, hold
        +0.24 ns at ff on ``base_eco4``)
    * - L4

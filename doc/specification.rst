@@ -853,8 +853,7 @@ database and its parasitics, in the same way as sign-off. With the
 constraints of commit 6496f76 on run ``base_eco4`` it counted 190 excepted
 endpoints in functional mode and 7,264 in shift mode, and 29,849 and 29,861
 timed endpoints, which are sign-off's 7,454 and 59,710. The figures below are
-its count on run ``base_eco4``'s layout and sign-off parasitics with the
-constraints of commit d7cffea, which sign-off has not yet judged.
+its count with the present constraints, given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -874,16 +873,17 @@ constraints of commit d7cffea, which sign-off has not yet judged.
        holds the pin while it shifts.
      - 3, 3, 3
      - 3,476, 67, 4
-   * - ``set_max_delay 12.5 -ignore_clock_latency``, ``core_clk`` to
-       ``apb_pclk``
+   * - ``set_max_delay 12.5 -ignore_clock_latency`` from the ``core_clk``
+       registers to ``apb_pclk``
      - Request, acknowledge and status levels pass ``mfu_synchronizer``, and
-       the held data is qualified by them.
+       the held data is qualified by them. The limit starts from registers,
+       so that ``scan_en`` keeps its shift budget.
      - 38
-     - 120
-   * - the same, ``apb_pclk`` to ``core_clk``
+     - 37
+   * - the same, from the ``apb_pclk`` registers to ``core_clk``
      - as above
      - 48
-     - 10,317
+     - 48
    * - ``set_false_path -hold``, ``core_clk`` to ``apb_pclk``
      - The synchronizers and the held data need no hold check between
        unrelated clocks.
@@ -893,10 +893,11 @@ constraints of commit d7cffea, which sign-off has not yet judged.
      - as above
      - 48
      - 10,317
-   * - ``set_false_path -from`` one clock ``-through scan_en -to`` another,
-       for the six pairs (shift mode only)
-     - ``scan_en`` changes while the three shift clocks are stopped, so each
-       register's enable is timed against its own clock only.
+   * - ``set_false_path -hold -from`` one clock ``-through scan_en -to``
+       another, for the six pairs (shift mode only)
+     - The shift clocks run in phase and ``scan_en`` changes while they are
+       low, so across clocks its setup keeps the shift period and only each
+       register's own clock checks its hold.
      - none
      - 83 (``core_clk`` to ``apb_pclk``), 258 (``core_clk`` to ``tlm_clk``),
        10,269 (``apb_pclk`` to ``core_clk``), 258 (``apb_pclk`` to
@@ -911,17 +912,16 @@ constraints of commit d7cffea, which sign-off has not yet judged.
    * - total
      -
      - 190
-     - 49,188
+     - 38,836
 
-Together that is 49,378 excepted endpoints, of 29,849 timed endpoints in
-functional mode and 40,471 in shift mode. In shift mode ``scan_en`` has input
-delays against all three clocks, so the scan enables of the core and APB
-registers also end paths between ``core_clk`` and ``apb_pclk``. The crossing
-exceptions therefore cover them too: 83 APB enables from ``core_clk`` and
-10,269 core enables from ``apb_pclk``. The false paths through ``scan_en``
-take precedence over the delay limits, so each enable is still timed against
-its own clock only. Sign-off also counts the case analysis of each mode among
-its 10 exceptions, and case analysis covers no endpoint in this figure.
+Together that is 39,026 excepted endpoints, of 29,849 timed endpoints in
+functional mode and 40,471 in shift mode (``make exception-endpoints`` on run
+``base_eco4`` of commit 6496f76, constraints of commit ca7b5a2). In shift mode
+``scan_en`` has input delays against all three clocks, so the scan enables
+also end paths between clocks, and the hold exceptions between ``core_clk``
+and ``apb_pclk`` cover them too. Sign-off also counts the case analysis of
+each mode among its exceptions, and case analysis covers no endpoint in this
+figure.
 
 Test
 ----
@@ -973,8 +973,8 @@ Shift runs at 20 MHz on all three clocks (50 ns), and ``scan_en`` changes only
 while the three shift clocks are low. In shift mode the constraints time
 ``scan_en`` as an input against each shift clock with a 20 ns budget from the
 mean clock arrival, so that the enable tree of about 10,900 loads settles
-within the shift period, and each register's enable against its own clock
-only. On run ``base_eco4`` of commit 6496f76 the enables meet setup by 21.4 ns
+within the shift period. The shift clocks run in phase, so setup is timed
+across clocks too, and hold only against each register's own clock. On run ``base_eco4`` of commit 6496f76 the enables meet setup by 21.4 ns
 and hold by 0.24 ns at the fast corner (``runs/fifth_pass.rst``). The chains
 are stripes from west to east, so the outer chains start or end up to 2,235 um
 from their pins, and the ECO puts a buffer halfway along a long scan port net.

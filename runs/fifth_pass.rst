@@ -218,16 +218,49 @@ estimate.
 Shift mode with scan_en timed
 -----------------------------
 
-``scan_en`` was a constant in both sign-off modes. Commit d7cffea times it in
-shift mode against each shift clock, with its 20 ns budget from the mean
-arrival and six false paths between the clocks, since the tester changes it
-with all three clocks low. The flow's own mode keeps its false path, so
-``make signoff`` at d7cffea builds the same layout. OpenSTA on run
+``scan_en`` was a constant in both sign-off modes. The constraints now time
+it in shift mode against each shift clock, with its 20 ns budget from the mean
+arrival, since the tester changes it with all three clocks low. It went
+through three versions:
+
+#. Commit d7cffea cut the paths between clocks with false paths. Sign-off of
+   the layout failed ``constrained``: ``crossings/shift: core_clk to
+   apb_pclk, tlm_clk to apb_pclk: no bound on the paths to
+   u_apb_registers.access_pending$_DFFE_PN0P_/SCE ... and 81 more``.
+#. Commit ef9e696 held them to the 50 ns shift period with
+   ``set_max_delay``. The early sign-off in CI failed ``sdc``:
+   ``limits/shift: set_max_delay: 50 (at most 12.5)``, the specification's
+   longest delay limit.
+#. Commit ca7b5a2 times the enables' setup across the in-phase shift clocks
+   like any synchronous path and makes only their hold across clocks false.
+   The core and APB crossing limits start from the registers of each clock
+   (``all_registers``) instead of the clock, so that they no longer take in
+   the enable paths; in func mode they cover the same 86 endpoints as
+   before.
+
+The flow's own mode keeps its false path on ``scan_en``, and its crossing
+limits cover the same paths, so the flow's repair sees the same constraints
+as at commit 6496f76. The layout was not rebuilt at ca7b5a2: the second
+sign-off below ran on the layout of commit 6496f76. OpenSTA on run
 ``base_eco4`` of the earlier rebuild, with sign-off's parasitics, read +21.43
 ns setup (a lane's clock-gate enable) and +0.24 ns hold at ff (a crossbar
 register).
 
-SIGNOFF_F3
+``signoff run signoff/mfu.toml -D variant=base_eco4 --out
+build/flow/signoff_f3 --record -j 12`` at commit ca7b5a2, on the layout of
+commit 6496f76, took 32 minutes::
+
+   SIGNOFF PASS mfu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``record`` reads N/A because the run wrote its figures to ``runs/signoff.csv``.
+Every slack is as before (setup +0.162 ns, hold +0.151 ns; shift mode setup
++6.07 ns at ss, hold +0.151 ns at ff). The endpoints grow to 70,320 timed and
+39,026 excepted, which the specification's constraints section lists, and the
+port skew figure rises from 0.254 to 0.783 ns, since every scan enable is now
+a register on a port path; the shift period's bound of 1.5 ns holds it.
+OpenSTA with the same constraints and parasitics read the enables' worst
+setup at +21.41 ns (APB enables, launched against ``core_clk``) and their
+worst hold at +0.24 ns at ff (a crossbar register).
 
 Macro clock branch and scan order, judged and not adopted
 ---------------------------------------------------------

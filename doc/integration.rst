@@ -561,8 +561,8 @@ In shift mode ``scan_en`` is timed against each shift clock with a budget of
 clock that it is timed against. Sign-off of commit 6496f76 held ``scan_en``
 high in shift mode, so the figures below come from a second sign-off of the
 same layout, run ``base_eco4`` of commit 6496f76, with the shift-mode
-constraints of the current HEAD (``signoff_f3``, its shift-mode timing
-reports and facts). Each is the worst ``scan_en`` path to the registers and
+constraints of the current HEAD (``signoff_f3``, SIGNOFF PASS, its
+shift-mode timing reports and facts). Each is the worst ``scan_en`` path to the registers and
 clock gates of that clock.
 
 .. list-table::

@@ -30,7 +30,7 @@ INPUTS_synth := $(STAMPS)/kit.hash design.json $(VERILOG_FILES) flow/mfu.sdc
 INPUTS_floorplan := $(STAMPS)/synth.hash flow/floorplan.py flow/pdn.tcl $(wildcard flow/scan_replace.tcl)
 INPUTS_place := $(STAMPS)/floorplan.hash flow/pre_global_place.tcl flow/post_global_place.tcl flow/fanout_tree.tcl flow/tie_padding.tcl $(wildcard flow/scan_stitch.tcl)
 INPUTS_cts := $(STAMPS)/place.hash flow/pre_cts.tcl flow/tie_padding.tcl flow/macro_clocks.tcl flow/post_cts.tcl \
-	flow/clock_sinks.tcl flow/port_buffers.tcl
+	flow/clock_sinks.tcl flow/port_buffers.tcl flow/clock_roots.tcl
 INPUTS_route := $(STAMPS)/cts.hash flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/tie_padding.tcl
 INPUTS_gds := $(STAMPS)/route.hash flow/pre_final_report.tcl
 

@@ -130,10 +130,33 @@ foreach reset {core_rst_n apb_presetn tlm_rst_n} {
 }
 
 # core and APB crossings
-# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
-set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks apb_pclk]
-# request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
-set_max_delay 12.5 -ignore_clock_latency -from [all_registers -clock apb_pclk] -to [get_clocks core_clk]
+# The limits start from the block's own crossing registers, found by name among the
+# clock's registers: from the core, the response data, status levels, acknowledge and
+# the core's synchronized reset; from APB, the request, its address, data and write
+# flag. On a top that holds the block as one timing view the names match nothing and
+# the limits are left out, so that they bound no path through the view.
+proc crossing_registers {clock pattern} {
+  set registers {}
+  foreach register [all_registers -clock $clock] {
+    if {[regexp $pattern [string map {\\ ""} [get_full_name $register]]]} {
+      lappend registers $register
+    }
+  }
+  if {![llength $registers] && [llength [all_registers]] > 1} {
+    error "mfu.sdc: no $clock register matches $pattern"
+  }
+  return $registers
+}
+set core_to_apb [crossing_registers core_clk {^(u_core_registers\.(response_data\[|status_levels\[|acknowledge\$)|u_core_reset\.second_stage\$)}]
+set apb_to_core [crossing_registers apb_pclk {^u_apb_registers\.(request_address\[|request_data\[|request_write\$|request\$)}]
+if {[llength $core_to_apb]} {
+  # request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
+  set_max_delay 12.5 -ignore_clock_latency -from $core_to_apb -to [get_clocks apb_pclk]
+}
+if {[llength $apb_to_core]} {
+  # request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
+  set_max_delay 12.5 -ignore_clock_latency -from $apb_to_core -to [get_clocks core_clk]
+}
 # the synchronizers and the held data need no hold check across unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # the synchronizers and the held data need no hold check across unrelated clocks

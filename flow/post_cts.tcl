@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] macro_clocks.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 # scan_in ports that scan stitching added after port buffering get their buffer here
 source [file join [file dirname [info script]] port_buffers.tcl]
+# a clock buffer beside each clock pin drives the root wire
+source [file join [file dirname [info script]] clock_roots.tcl]
 
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

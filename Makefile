@@ -191,29 +191,54 @@ timing:
 		openroad -exit -no_splash -threads $(NUM_CORES) scripts/report_timing.tcl \
 		2>&1 | tee $(WORK)/timing/$(STAGE).$(MODE).log
 
-# Hand-off views of the closed variant, after make signoff: the Liberty view of each
-# corner on sign-off's own parasitics of that corner, each written in an OpenROAD session
-# of its own (scripts/write_views.tcl), and the abstract LEF, GDS, netlist, SPEF and SDC.
-# VIEWS_VARIANT and VIEWS_PARASITICS name another variant and its sign-off's parasitics.
+# Hand-off views of the closed variant, after make signoff: per corner an early and a
+# late Liberty view on sign-off's own parasitics of that corner, each written in an
+# OpenROAD session of its own (scripts/write_views.tcl) from derated run-time copies of
+# the kit libraries (scripts/view_liberty.py), and the abstract LEF, GDS, netlist, SPEF
+# and SDC. VIEWS_VARIANT and VIEWS_PARASITICS name another variant and its parasitics.
 VIEWS := build/views
+VIEWS_WORK := build/views_work
 VIEWS_VARIANT ?= $(CLOSED)
 VIEWS_RESULTS = $(WORK)/results/sky130hd/mfu/$(VIEWS_VARIANT)
 VIEWS_PARASITICS ?= $(WORK)/signoff/parasitics
+SRAM_LIB := sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C
+write_view = CORNER=$(1) SESSION=$(2) ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/$(3).spef \
+	DERATED=$(VIEWS_WORK)/kit SLEWS=$(VIEWS_WORK)/slews_$(1).tcl $(4) \
+	openroad -exit -no_splash -threads 2 scripts/write_views.tcl > $(VIEWS_WORK)/$(2)_$(1).log 2>&1
 views:
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' flow/mfu.sdc > $(VIEWS)/mfu_views.sdc
-	! grep -q set_driving_cell $(VIEWS)/mfu_views.sdc
-	CORNER=slow ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/ss_100C_1v60.spef \
-		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ss_100C_1v60.lib LEF=$(VIEWS)/mfu.lef NETLIST=$(VIEWS)/mfu.v \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/slow.log
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)/kit
+	# the SDC's OCV: 0.95 and 1.05 on cells, 0.90 and 1.10 on the SRAM
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		python3 scripts/view_liberty.py derate build/kit/sky130_fd_sc_hd__$$corner.lib \
+			$(VIEWS_WORK)/kit/sky130_fd_sc_hd__$${corner}_early.lib 0.95 early; \
+		python3 scripts/view_liberty.py derate build/kit/sky130_fd_sc_hd__$$corner.lib \
+			$(VIEWS_WORK)/kit/sky130_fd_sc_hd__$${corner}_late.lib 1.05 late; \
+	done
+	python3 scripts/view_liberty.py derate build/kit/$(SRAM_LIB).lib $(VIEWS_WORK)/kit/$(SRAM_LIB)_early.lib 0.90 early
+	python3 scripts/view_liberty.py derate build/kit/$(SRAM_LIB).lib $(VIEWS_WORK)/kit/$(SRAM_LIB)_late.lib 1.10 late
+	grep -v '^set_driving_cell' flow/mfu.sdc > $(VIEWS_WORK)/mfu_views.sdc
+	! grep -q set_driving_cell $(VIEWS_WORK)/mfu_views.sdc
+	$(call write_view,slow,slews,ss_100C_1v60,SDC=flow/mfu.sdc OUT=$(VIEWS_WORK)/slews_slow.tcl) & \
+	$(call write_view,fast,slews,ff_n40C_1v95,SDC=flow/mfu.sdc OUT=$(VIEWS_WORK)/slews_fast.tcl) & \
+	wait -n && wait -n
+	test -s $(VIEWS_WORK)/slews_slow.tcl -a -s $(VIEWS_WORK)/slews_fast.tcl
+	$(call write_view,slow,late,ss_100C_1v60,SDC=$(VIEWS_WORK)/mfu_views.sdc OUT=$(VIEWS_WORK)/late_slow.lib \
+		LEF=$(VIEWS)/mfu.lef NETLIST=$(VIEWS)/mfu.v) & \
+	$(call write_view,slow,early,ss_100C_1v60,SDC=$(VIEWS_WORK)/mfu_views.sdc OUT=$(VIEWS_WORK)/early_slow.lib) & \
+	$(call write_view,fast,late,ff_n40C_1v95,SDC=$(VIEWS_WORK)/mfu_views.sdc OUT=$(VIEWS_WORK)/late_fast.lib) & \
+	$(call write_view,fast,early,ff_n40C_1v95,SDC=$(VIEWS_WORK)/mfu_views.sdc OUT=$(VIEWS_WORK)/early_fast.lib) & \
+	wait -n && wait -n && wait -n && wait -n
+	for corner in slow fast; do \
+		name=$$([ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95); \
+		python3 scripts/view_liberty.py views --late-session $(VIEWS_WORK)/late_$$corner.lib \
+			--early-session $(VIEWS_WORK)/early_$$corner.lib --slews $(VIEWS_WORK)/slews_$$corner.tcl \
+			--late $(VIEWS)/mfu_$${name}_late.lib --early $(VIEWS)/mfu_$${name}_early.lib; \
+	done
 	# the abstract obstructs every layer that the block uses; met5 outside the straps belongs to the chip
 	awk '/^  OBS/ { obs = 1 } obs && /^ *LAYER/ { skip = ($$2 == "met5") } /^  END$$/ { obs = 0; skip = 0 } !skip' \
 		$(VIEWS)/mfu.lef > $(VIEWS)/mfu.lef.new && mv $(VIEWS)/mfu.lef.new $(VIEWS)/mfu.lef
-	CORNER=fast ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_PARASITICS)/ff_n40C_1v95.spef \
-		SDC=$(VIEWS)/mfu_views.sdc LIB=$(VIEWS)/mfu_ff_n40C_1v95.lib \
-		openroad -exit -no_splash -threads $(NUM_CORES) scripts/write_views.tcl 2>&1 | tee $(VIEWS)/fast.log
-	test -s $(VIEWS)/mfu_ss_100C_1v60.lib -a -s $(VIEWS)/mfu_ff_n40C_1v95.lib -a -s $(VIEWS)/mfu.lef -a -s $(VIEWS)/mfu.v
-	rm $(VIEWS)/mfu_views.sdc
+	test -s $(VIEWS)/mfu.lef -a -s $(VIEWS)/mfu.v
+	grep -h "^write_views:\|^worst slack" $(VIEWS_WORK)/*.log
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/mfu.gds
 	cp $(VIEWS_PARASITICS)/ss_100C_1v60.spef $(VIEWS_PARASITICS)/ff_n40C_1v95.spef $(VIEWS)/
 	cp flow/mfu.sdc $(VIEWS)/mfu.sdc

@@ -121,8 +121,40 @@ if {$mode eq "flow"} {
   set_false_path -from [get_ports scan_en]
 }
 
+# The exceptions below are left out on a top that holds the block as one timing view,
+# so that they bound no path through the view: the reset bounds where the top has none
+# of the block's registers, and the crossing limits because they start from the block's
+# crossing registers by name. The flow's own mode takes whole clocks instead, since scan
+# replacement swaps every register instance after the floorplan and the stage SDCs that
+# the flow writes would keep empty lists.
+proc block_registers {args} {
+  set registers {}
+  foreach register [all_registers {*}$args] {
+    if {[string match sky130_fd_sc_hd__* [get_property $register ref_name]]} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
+# the registers of a clock whose names match, by RTL name
+proc crossing_registers {clock pattern} {
+  set registers {}
+  foreach register [block_registers -clock $clock] {
+    if {[regexp $pattern [string map {\\ ""} [get_full_name $register]]]} {
+      lappend registers $register
+    }
+  }
+  if {![llength $registers] && [llength [block_registers]]} {
+    error "mfu.sdc: no $clock register matches $pattern"
+  }
+  return $registers
+}
+
 # resets
+set own_registers [llength [block_registers]]
 foreach reset {core_rst_n apb_presetn tlm_rst_n} {
+  if {!$own_registers} continue
   # assertion is asynchronous, and release passes a reset synchronizer, or in shift mode the test_mode bypass with the pin held by the tester, so the pin only needs a bound
   set_max_delay 12.5 -ignore_clock_latency -from [get_ports $reset]
   # the reset synchronizer takes care of removal at the release, and the tester holds the pin while it shifts
@@ -130,25 +162,15 @@ foreach reset {core_rst_n apb_presetn tlm_rst_n} {
 }
 
 # core and APB crossings
-# The limits start from the block's own crossing registers, found by name among the
-# clock's registers: from the core, the response data, status levels, acknowledge and
-# the core's synchronized reset; from APB, the request, its address, data and write
-# flag. On a top that holds the block as one timing view the names match nothing and
-# the limits are left out, so that they bound no path through the view.
-proc crossing_registers {clock pattern} {
-  set registers {}
-  foreach register [all_registers -clock $clock] {
-    if {[regexp $pattern [string map {\\ ""} [get_full_name $register]]]} {
-      lappend registers $register
-    }
-  }
-  if {![llength $registers] && [llength [all_registers]] > 1} {
-    error "mfu.sdc: no $clock register matches $pattern"
-  }
-  return $registers
+# From the core, the response data, status levels, acknowledge and the core's
+# synchronized reset cross; from APB, the request, its address, data and write flag.
+if {$mode eq "flow"} {
+  set core_to_apb [all_registers -clock core_clk]
+  set apb_to_core [all_registers -clock apb_pclk]
+} else {
+  set core_to_apb [crossing_registers core_clk {^(u_core_registers\.(response_data\[|status_levels\[|acknowledge\$)|u_core_reset\.second_stage\$)}]
+  set apb_to_core [crossing_registers apb_pclk {^u_apb_registers\.(request_address\[|request_data\[|request_write\$|request\$)}]
 }
-set core_to_apb [crossing_registers core_clk {^(u_core_registers\.(response_data\[|status_levels\[|acknowledge\$)|u_core_reset\.second_stage\$)}]
-set apb_to_core [crossing_registers apb_pclk {^u_apb_registers\.(request_address\[|request_data\[|request_write\$|request\$)}]
 if {[llength $core_to_apb]} {
   # request, acknowledge and status levels pass mfu_synchronizer, and the held data is qualified by them; from registers, so that scan_en keeps its shift-mode budget
   set_max_delay 12.5 -ignore_clock_latency -from $core_to_apb -to [get_clocks apb_pclk]

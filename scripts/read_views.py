@@ -404,17 +404,27 @@ def signoff_facts(path, interface, direction, check):
     return worst
 
 
+def view_file(views, name, side):
+    return views / f"mfu_{name}_{side}.lib"
+
+
 def liberty_figures(args, result):
     for corner, name in CORNERS.items():
-        text = (args.views / f"mfu_{name}.lib").read_text()
-        for clock in ("core_clk", "apb_pclk", "tlm_clk"):
-            start = text.index(f'pin("{clock}")')
-            body = text[start:text.index("\n    }", start)]
-            capacitance = re.search(r"capacitance\s*:\s*([0-9.]+)", body).group(1)
-            tree = {kind: re.search(kind + r"_clock_tree_path;.*?values\(\"([0-9.]+)\"\)", body, re.S).group(1)
-                    for kind in ("min", "max")}
-            result.figure(f"views/{corner}/{clock}", f"{capacitance} pF",
-                          f"pin capacitance; clock tree {tree['min']} to {tree['max']} ns from an ideal edge at the pin")
+        for side in ("early", "late"):
+            text = view_file(args.views, name, side).read_text()
+            for clock in ("core_clk", "apb_pclk", "tlm_clk"):
+                start = text.index(f'pin("{clock}")')
+                body = text[start:text.index("\n    }", start)]
+                capacitance = re.search(r"capacitance\s*:\s*([0-9.]+)", body).group(1)
+                transition = re.search(r"max_transition\s*:\s*([0-9.]+)", body)
+                tree = {kind: re.search(kind + r"_clock_tree_path;.*?values\(\"([0-9.]+)\"\)", body, re.S).group(1)
+                        for kind in ("min", "max")}
+                result.item(transition is not None, f"views/{corner}/{side}/{clock}/max_transition",
+                            f"{transition.group(1) if transition else 'no'} ns max_transition on the clock pin")
+                if side == "late":
+                    result.figure(f"views/{corner}/{clock}", f"{capacitance} pF",
+                                  f"pin capacitance; clock tree {tree['min']} to {tree['max']} ns from an edge of "
+                                  f"{transition.group(1) if transition else '?'} ns at the pin")
 
 
 def check_timing(args, result, declarations, parts):
@@ -430,21 +440,20 @@ def check_timing(args, result, declarations, parts):
     if "liberty" in parts:
         wrapper = args.work / "mfu_top.v"
         write_wrapper(declarations, wrapper)
-        jobs["abstract"] = (["sta", "-no_splash", "-exit", str(TCL)], {
-            "READ_MODE": "abstract", "WRAPPER": str(wrapper), "SDC": str(args.sdc), "WORK": str(args.work),
-            "VIEW_LIBS": " ".join(str(args.views / f"mfu_{CORNERS[corner]}.lib") for corner in ("ss", "ff")),
-            "CELL_LIBS": " ".join(str(cells[corner]) for corner in ("ss", "ff")), "SRAM_LIB": str(sram),
-            "REPORT": str(args.work / "abstract_paths.rpt")})
+        abstract = {
+            "READ_MODE": "abstract", "WRAPPER": str(wrapper), "SDC": str(args.sdc), "SRAM_LIB": str(sram),
+            "VIEWS_SS": " ".join(str(view_file(args.views, CORNERS["ss"], side)) for side in ("early", "late")),
+            "VIEWS_FF": " ".join(str(view_file(args.views, CORNERS["ff"], side)) for side in ("early", "late")),
+            "CELLS_SS": str(cells["ss"]), "CELLS_FF": str(cells["ff"])}
+        jobs["abstract"] = (["sta", "-no_splash", "-exit", str(TCL)],
+                            {**abstract, "EXCEPTIONS": "keep", "REPORT": str(args.work / "abstract_paths.rpt")})
+        jobs["abstract_bare"] = (["sta", "-no_splash", "-exit", str(TCL)], {**abstract, "EXCEPTIONS": "drop"})
         for corner, name in CORNERS.items():
             spef = args.signoff / "parasitics" / f"{name}.spef"
-            common = {"CORNER": corner, "ODB": str(odb), "SPEF": str(spef), "CELL_LIBS": str(cells[corner]),
-                      "SRAM_LIB": str(sram), "SDC": str(args.sdc), "WORK": str(args.work)}
-            jobs[f"block_{corner}"] = (["openroad", "-no_splash", "-threads", "1", "-exit", str(TCL)],
-                                       {**common, "READ_MODE": "block",
-                                        "REPORT": str(args.work / f"block_{corner}_paths.rpt")})
-            jobs[f"undriven_{corner}"] = (["openroad", "-no_splash", "-threads", "1", "-exit", str(TCL)],
-                                          {**common, "READ_MODE": "undriven",
-                                           "REPORT": str(args.work / f"undriven_{corner}_paths.rpt")})
+            jobs[f"block_{corner}"] = (["openroad", "-no_splash", "-threads", "1", "-exit", str(TCL)], {
+                "READ_MODE": "block", "CORNER": corner, "ODB": str(odb), "SPEF": str(spef),
+                "CELL_LIBS": str(cells[corner]), "SRAM_LIB": str(sram), "SDC": str(args.sdc),
+                "REPORT": str(args.work / f"block_{corner}_paths.rpt")})
     if "spef" in parts:
         for corner, name in CORNERS.items():
             jobs[f"spef_{corner}"] = (["sta", "-no_splash", "-exit", str(TCL)], {
@@ -503,15 +512,26 @@ def check_spef(result, corner, text):
 
 def compare_timing(args, result, figures, lines):
     abstract = slacks(lines["abstract"])
+    pins = {(words[2], words[3]): float(words[4]) for words in lines["abstract"] if words[0] == "pin"}
+    bare = {(words[2], words[3]): float(words[4]) for words in lines["abstract_bare"] if words[0] == "pin"}
+    moved = sorted((abs(pins[key] - bare[key]), key) for key in pins.keys() & bare.keys()
+                   if abs(pins[key] - bare[key]) >= 0.0005)
+    unmatched = sorted(pins.keys() ^ bare.keys())
+    result.item(bool(pins) and not moved and not unmatched, "liberty/exceptions/abstract",
+                f"{len(pins)} pin slacks of the view on the one-instance top, with the SDC's exceptions and without them: "
+                + (f"{len(moved)} differ, such as {moved[-1][1][0]} {moved[-1][1][1]} by {moved[-1][0]:.3f} ns"
+                   if moved else "all equal")
+                + (f"; {len(unmatched)} timed in one session only, such as {' '.join(unmatched[0])}" if unmatched else ""))
+
     for corner, name in CORNERS.items():
         block = slacks(lines[f"block_{corner}"], "block")
-        undriven = slacks(lines[f"undriven_{corner}"], "undriven")
         worst = {words[3]: float(words[4]) for words in lines[f"block_{corner}"] if words[0] == "worst"}
         for check in ("setup", "hold"):
             recorded = figures.get(f"{check}_slack_func_{name}_ns")
             ok = recorded is not None and abs(worst.get(check, 1e9) - recorded) < 0.0005
             result.item(ok, f"liberty/block_session/{corner}/{check}",
-                        f"the block session reads {worst.get(check, float('nan')):+.4f} ns, sign-off recorded {recorded} ns")
+                        f"the block session reads {worst.get(check, float('nan')):+.4f} ns with recovery and removal "
+                        f"timed, sign-off recorded {recorded} ns")
 
         facts = args.signoff / "timing" / "func" / name / "sta.tsv"
         for (session, where, interface, direction, check), (value, start, end) in sorted(block.items()):
@@ -528,59 +548,36 @@ def compare_timing(args, result, figures, lines):
                         + (" (sign-off keeps each endpoint's worst path only)" if direction == "in" else ""))
 
         arrivals = references(lines[f"block_{corner}"])
-        arrivals_undriven = references(lines[f"undriven_{corner}"])
         for clock in ("core_clk", "apb_pclk", "tlm_clk"):
             pin, mean, early, late = arrivals[(corner, clock)]
             result.figure(f"insertion/{corner}/{clock}", f"{mean:.3f}",
                           f"mean of the block's registers, budgets count from {pin} at {early:.3f} early, {late:.3f} late")
 
-        print(f"\n{'interface':14} {'dir':3} {'check':5} {'abstract':>9} {'+-ref':>7} {'shifted':>8} "
-              f"{'block':>8} {'diff':>7} | {'undriven':>8} {'diff':>7}   corner {corner}")
+        print(f"\n{'interface':14} {'dir':3} {'check':5} {'views':>9} {'+-ref':>7} {'shifted':>8} "
+              f"{'block':>8} {'diff':>7}   corner {corner}")
         for (session, where, interface, direction, check), (value, start, end) in sorted(abstract.items()):
-            if where != corner or session != "abstract_driven":
+            if where != corner or session != "abstract":
                 continue
             key = ("block", corner, interface, direction, check)
-            plain = abstract[("abstract", corner, interface, direction, check)][0]
+            if key not in block:
+                result.item(False, f"liberty/{corner}/{interface}/{direction}/{check}", "no block path to compare with")
+                continue
             _, _, early, late = arrivals[(corner, CLOCK_OF[interface])]
-            _, _, early_undriven, late_undriven = arrivals_undriven[(corner, CLOCK_OF[interface])]
-            launch = direction == "in"
-            late_side = (check == "setup") == launch
-
-            def shift(early, late):
-                return -late if late_side else early
-
-            shifted = value + shift(early, late)
+            # a budget counts from the reference register's late arrival in setup, its early one in hold
+            arrival = late if check == "setup" else early
+            shift = -arrival if direction == "in" else arrival
+            if check == "hold":
+                shift = -shift
+            shifted = value + shift
             reference = block[key][0]
             difference = shifted - reference
-            shifted_undriven = plain + shift(early_undriven, late_undriven)
-            reference_undriven = undriven[("undriven", corner, interface, direction, check)][0]
-            difference_undriven = shifted_undriven - reference_undriven
-            print(f"{interface:14} {direction:3} {check:5} {value:+9.3f} {shift(early, late):+7.3f} "
-                  f"{shifted:+8.3f} {reference:+8.3f} {difference:+7.3f} | {reference_undriven:+8.3f} "
-                  f"{difference_undriven:+7.3f}")
+            print(f"{interface:14} {direction:3} {check:5} {value:+9.3f} {shift:+7.3f} "
+                  f"{shifted:+8.3f} {reference:+8.3f} {difference:+7.3f}")
             way = "optimistic" if difference > 0 else "pessimistic"
-            text = (f"abstract {value:+.3f} ns against the clock at the pin, {shifted:+.3f} ns against the block's "
-                    f"reference register, block {reference:+.3f} ns: the view is {way} by {abs(difference):.3f} ns")
-            if abs(difference) > TOLERANCE_NS:
-                text += (f", {difference_undriven:+.3f} ns of it without input drivers (the view's single-valued arcs "
-                         f"under the 5% derate) and {difference - difference_undriven:+.3f} ns from the buf_4 drivers")
-            result.item(difference <= TOLERANCE_NS, f"liberty/{corner}/{interface}/{direction}/{check}", text)
+            result.item(abs(difference) <= TOLERANCE_NS, f"liberty/{corner}/{interface}/{direction}/{check}",
+                        f"views {value:+.3f} ns against the clock at the pin, {shifted:+.3f} ns against the block's "
+                        f"reference register, block {reference:+.3f} ns: the views are {way} by {abs(difference):.3f} ns")
         print()
-
-        for words in lines[f"undriven_{corner}"]:
-            if words[0] == "worst_path":
-                result.figure(f"hold_worst_path/{words[1]}/{corner}", words[4], f"{words[5]} to {words[6]}")
-
-    log = args.views / "fast.log"
-    if log.exists():
-        match = re.search(r"worst slack min (\S+)", log.read_text())
-        undriven = [words for words in lines["undriven_ff"] if words[0] == "worst" and words[3] == "hold"]
-        if match and undriven:
-            ok = abs(float(match.group(1)) - float(undriven[0][4])) < 0.006
-            result.item(ok, "liberty/views_session/ff/hold",
-                        f"make views read {match.group(1)} ns without input drivers, this session {float(undriven[0][4]):.4f} ns")
-        else:
-            result.item(False, "liberty/views_session/ff/hold", f"no worst hold in {log} or in the session")
 
 
 # sign-off's gate-level bench and the job's figures

@@ -87,13 +87,25 @@ proc report_overall {session corner} {
   foreach {check side} {setup max hold min} {
     set worst {}
     foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] {
-      if {[$end check_role] in {recovery removal}} continue
       set slack [sta::time_sta_ui [$end slack]]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
     }
     puts "view worst $session $corner $check $worst"
+  }
+}
+
+# worst slack through each pin of the view, for the comparison with and without the SDC's exceptions
+proc report_pins {session} {
+  foreach object [get_pins u_mfu/*] {
+    set pin [get_full_name $object]
+    foreach side {max min} {
+      set slack [get_property $object slack_$side]
+      if {$slack ne "INF" && abs($slack) < 1e20} {
+        puts [format "view pin %s %s %s %.4f" $session $pin $side [sta::time_sta_ui $slack]]
+      }
+    }
   }
 }
 
@@ -106,64 +118,52 @@ proc report_references {corner} {
   }
 }
 
-proc sdc_without_drivers {sdc copy} {
-  set file [open $sdc]
-  set text [read $file]
-  close $file
-  set out [open $copy w]
-  foreach line [split $text \n] {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-      lappend ::driver_lines $line
-      continue
-    }
-    puts $out $line
-  }
-  close $out
-  if {![llength $::driver_lines]} {
-    error "read_views: $sdc has no set_driving_cell"
-  }
-  return $copy
-}
-
 proc open_report {} {
   if {[info exists ::env(REPORT)]} {
     close [open $::env(REPORT) w]
   }
 }
 
-set ::driver_lines {}
 set ::env(MFU_MODE) func
 
 switch $::env(READ_MODE) {
   abstract {
-    # the block's Liberty views on a one-instance top; VIEW_LIBS and CELL_LIBS hold ss, then ff
-    require {WRAPPER VIEW_LIBS CELL_LIBS SRAM_LIB SDC WORK}
+    # The block's late and early views as the max and min libraries of each corner, on a
+    # one-instance top with the block SDC as it is delivered. The views carry the block's
+    # OCV, so the SDC's derate stays off the view's own cell. With EXCEPTIONS drop the
+    # SDC's path exceptions are left out, to show that none of them covers a path here.
+    require {WRAPPER SDC VIEWS_SS VIEWS_FF CELLS_SS CELLS_FF SRAM_LIB} {EXCEPTIONS}
     define_corners ss ff
-    foreach corner {ss ff} view $::env(VIEW_LIBS) cells $::env(CELL_LIBS) {
+    foreach corner {ss ff} {
+      set cells $::env(CELLS_[string toupper $corner])
+      lassign $::env(VIEWS_[string toupper $corner]) early late
       read_liberty -corner $corner $cells
       read_liberty -corner $corner $::env(SRAM_LIB)
-      read_liberty -corner $corner $view
+      read_liberty -corner $corner -min $early
+      read_liberty -corner $corner -max $late
     }
     read_verilog $::env(WRAPPER)
     link_design mfu_top
+    if {$::env(EXCEPTIONS) eq "drop"} {
+      foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
+        rename $command {}
+        proc $command {args} {}
+      }
+    }
 
-    # The clocks are still ideal while the SDC is read, so at_mean_arrival gives the
-    # clock at the port. The views' arcs already carry the block's insertion delay
-    # and its 5% derate, so the block's own cell is not derated a second time.
-    read_sdc [sdc_without_drivers $::env(SDC) $::env(WORK)/mfu_abstract.sdc]
+    # the clocks are still ideal while the SDC is read, so its budgets count from the clock at the pin
+    read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     set_timing_derate -cell_delay -early 1.0 [get_lib_cells */mfu]
     set_timing_derate -cell_delay -late 1.0 [get_lib_cells */mfu]
-    open_report
-    foreach corner {ss ff} {
-      report_interfaces abstract $corner
-    }
-    foreach line $::driver_lines {
-      eval $line
+    set session [expr {$::env(EXCEPTIONS) eq "drop" ? "abstract_bare" : "abstract"}]
+    if {$session eq "abstract"} {
+      open_report
     }
     foreach corner {ss ff} {
-      report_interfaces abstract_driven $corner
+      report_interfaces $session $corner
     }
+    report_pins $session
   }
   block {
     # the final database as sign-off reads it
@@ -177,36 +177,11 @@ switch $::env(READ_MODE) {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
+    set sta_recovery_removal_checks_enabled 1
     open_report
     report_interfaces block $corner
     report_overall block $corner
     report_references $corner
-  }
-  undriven {
-    # without input drivers, and with the SDC read before the SPEF as scripts/write_views.tcl does
-    require {ODB SPEF CELL_LIBS SRAM_LIB SDC WORK} {CORNER}
-    set corner $::env(CORNER)
-    define_corners $corner
-    read_liberty -corner $corner $::env(CELL_LIBS)
-    read_liberty -corner $corner $::env(SRAM_LIB)
-    read_db $::env(ODB)
-    set ::clock_tree_built 1
-    read_sdc [sdc_without_drivers $::env(SDC) $::env(WORK)/mfu_undriven.sdc]
-    set_propagated_clock [all_clocks]
-    read_spef -corner $corner $::env(SPEF)
-    report_interfaces undriven $corner
-    report_overall undriven $corner
-    report_references $corner
-    set end [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0]
-    set from [path_start $end]
-    set to [$end pin]
-    set names "[get_full_name $from] [get_full_name $to]"
-    puts [format "view worst_path undriven %s hold %.4f %s" $corner [sta::time_sta_ui [$end slack]] $names]
-    foreach line $::driver_lines {
-      eval $line
-    }
-    set end [lindex [find_timing_paths -through $from -to $to -path_delay min -scenes $corner] 0]
-    puts [format "view worst_path driven %s hold %.4f %s" $corner [sta::time_sta_ui [$end slack]] $names]
   }
   spef {
     # the hand-off netlist with one corner's parasitics

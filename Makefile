@@ -336,7 +336,7 @@ VIEWS_READ = $(or $(PYTHON_EXE),python3) scripts/read_views.py --views $(VIEWS) 
 views-read:
 	$(VIEWS_READ) --work $(WORK)/views_read 2>&1 | tee $(WORK)/views_read.log
 
-# the read-back must refuse a LEF with result_valid moved to the west edge and model_valid removed
+# the read-back must refuse a LEF with result_valid moved to the west edge and model_valid removed,
 views-read-fails:
 	mkdir -p $(WORK)/views_read_fails
 	sed -f tests/cases/views_lef_pin_moved.sed $(VIEWS)/mfu.lef > $(WORK)/views_read_fails/mfu.lef
@@ -345,6 +345,12 @@ views-read-fails:
 	grep -q "FAIL lef/ports: .*missing model_valid" $(WORK)/views_read_fails.log
 	grep -q "FAIL lef/side/result_out: result_valid is on the west edge" $(WORK)/views_read_fails.log
 	grep -q "FAIL gds/pins: .*result_valid" $(WORK)/views_read_fails.log
+	# and an SDC whose crossing limits start from all of a clock's registers, as release 1.0's did
+	sed -f tests/cases/views_sdc_all_registers.sed flow/mfu.sdc > $(WORK)/views_read_fails/mfu.sdc
+	! cmp -s flow/mfu.sdc $(WORK)/views_read_fails/mfu.sdc
+	! $(VIEWS_READ) --only exceptions --sdc $(WORK)/views_read_fails/mfu.sdc --work $(WORK)/views_read_fails/exceptions \
+		2>&1 | tee $(WORK)/views_read_fails_exceptions.log
+	grep -q "FAIL liberty/exceptions/abstract: .* differ" $(WORK)/views_read_fails_exceptions.log
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

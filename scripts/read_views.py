@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TCL = ROOT / "scripts" / "read_views.tcl"
-PARTS = ("lef", "gds", "liberty", "spef", "gatesim", "figures")
+PARTS = ("lef", "gds", "liberty", "exceptions", "spef", "gatesim", "figures")
 
 # specification, section "Units and pins"; the first match wins
 SIDES = [
@@ -435,9 +435,8 @@ def check_timing(args, result, declarations, parts):
     figures = report["figures"]
     cells = {corner: args.kit / f"sky130_fd_sc_hd__{name}.lib" for corner, name in CORNERS.items()}
     sram = args.kit / "sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
-    odb = args.results / "6_final.odb"
     jobs = {}
-    if "liberty" in parts:
+    if "liberty" in parts or "exceptions" in parts:
         wrapper = args.work / "mfu_top.v"
         write_wrapper(declarations, wrapper)
         abstract = {
@@ -448,6 +447,8 @@ def check_timing(args, result, declarations, parts):
         jobs["abstract"] = (["sta", "-no_splash", "-exit", str(TCL)],
                             {**abstract, "EXCEPTIONS": "keep", "REPORT": str(args.work / "abstract_paths.rpt")})
         jobs["abstract_bare"] = (["sta", "-no_splash", "-exit", str(TCL)], {**abstract, "EXCEPTIONS": "drop"})
+    if "liberty" in parts:
+        odb = args.results / "6_final.odb"
         for corner, name in CORNERS.items():
             spef = args.signoff / "parasitics" / f"{name}.spef"
             jobs[f"block_{corner}"] = (["openroad", "-no_splash", "-threads", "1", "-exit", str(TCL)], {
@@ -474,6 +475,8 @@ def check_timing(args, result, declarations, parts):
         for corner in CORNERS:
             if f"spef_{corner}" in outputs:
                 check_spef(result, corner, outputs[f"spef_{corner}"])
+    if "abstract" in outputs and "abstract_bare" in outputs:
+        check_exceptions(result, view_lines(outputs["abstract"]), view_lines(outputs["abstract_bare"]))
     if "liberty" in parts and all(name in outputs for name in jobs if not name.startswith("spef")):
         compare_timing(args, result, figures, {name: view_lines(text) for name, text in outputs.items()})
 
@@ -510,10 +513,9 @@ def check_spef(result, corner, text):
                 + (f" (such as {' '.join(sorted(missing)[:3])})" if missing else ""))
 
 
-def compare_timing(args, result, figures, lines):
-    abstract = slacks(lines["abstract"])
-    pins = {(words[2], words[3]): float(words[4]) for words in lines["abstract"] if words[0] == "pin"}
-    bare = {(words[2], words[3]): float(words[4]) for words in lines["abstract_bare"] if words[0] == "pin"}
+def check_exceptions(result, kept, dropped):
+    pins = {(words[2], words[3]): float(words[4]) for words in kept if words[0] == "pin"}
+    bare = {(words[2], words[3]): float(words[4]) for words in dropped if words[0] == "pin"}
     moved = sorted((abs(pins[key] - bare[key]), key) for key in pins.keys() & bare.keys()
                    if abs(pins[key] - bare[key]) >= 0.0005)
     unmatched = sorted(pins.keys() ^ bare.keys())
@@ -523,6 +525,9 @@ def compare_timing(args, result, figures, lines):
                    if moved else "all equal")
                 + (f"; {len(unmatched)} timed in one session only, such as {' '.join(unmatched[0])}" if unmatched else ""))
 
+
+def compare_timing(args, result, figures, lines):
+    abstract = slacks(lines["abstract"])
     for corner, name in CORNERS.items():
         block = slacks(lines[f"block_{corner}"], "block")
         worst = {words[3]: float(words[4]) for words in lines[f"block_{corner}"] if words[0] == "worst"}
@@ -689,7 +694,7 @@ def main():
         ("figures", lambda: check_figures(args, result)),
     ]
     for name, step in steps:
-        wanted = ("liberty" in parts or "spef" in parts) if name == "timing" else name in parts
+        wanted = bool({"liberty", "exceptions", "spef"} & set(parts)) if name == "timing" else name in parts
         if not wanted:
             continue
         try:

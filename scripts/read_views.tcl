@@ -102,8 +102,8 @@ proc report_pins {session} {
     set pin [get_full_name $object]
     foreach side {max min} {
       set slack [get_property $object slack_$side]
-      if {$slack ne "INF" && abs($slack) < 1e20} {
-        puts [format "view pin %s %s %s %.4f" $session $pin $side [sta::time_sta_ui $slack]]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        puts [format "view pin %s %s %s %.4f" $session $pin $side $slack]
       }
     }
   }

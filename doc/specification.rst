@@ -873,14 +873,18 @@ its count with the present constraints, given below the table.
        holds the pin while it shifts.
      - 3, 3, 3
      - 3,476, 67, 4
-   * - ``set_max_delay 12.5 -ignore_clock_latency`` from the ``core_clk``
-       registers to ``apb_pclk``
+   * - ``set_max_delay 12.5 -ignore_clock_latency`` from the 38 ``core_clk``
+       registers that cross (``response_data``, ``status_levels`` and
+       ``acknowledge`` of ``u_core_registers``, ``u_core_reset.second_stage``)
+       to ``apb_pclk``
      - Request, acknowledge and status levels pass ``mfu_synchronizer``, and
        the held data is qualified by them. The limit starts from registers,
        so that ``scan_en`` keeps its shift budget.
      - 38
      - 37
-   * - the same, from the ``apb_pclk`` registers to ``core_clk``
+   * - the same, from the 19 ``apb_pclk`` registers that cross
+       (``request``, ``request_address``, ``request_data`` and
+       ``request_write`` of ``u_apb_registers``) to ``core_clk``
      - as above
      - 48
      - 48
@@ -916,7 +920,24 @@ its count with the present constraints, given below the table.
 
 Together that is 39,026 excepted endpoints, of 29,849 timed endpoints in
 functional mode and 40,471 in shift mode (``make exception-endpoints`` on run
-``base_eco4`` of commit 6496f76, constraints of commit ca7b5a2). In shift mode
+``base_eco4`` of commit 6496f76, with the constraints of commit ca7b5a2 and
+again with those of commit c9298fb, which gave the same count for every
+exception).
+
+The reset bounds and the crossing limits match only the block's own cells.
+The reset bounds stand only where the design holds registers of the kit, and
+the crossing limits name their registers by RTL name among the clock's
+registers (``flow/mfu.sdc``), and the SDC stops if a name matches nothing in
+the block. On a chip top that holds the block as one timing view, neither
+matches, so no exception of the block SDC bounds a path through the view.
+``make views-read`` shows this by timing every pin of the view with and
+without the SDC's exceptions, and ``make views-read-fails`` shows it failing
+on release 1.0's form of the crossing limits, ``all_registers -clock``, which
+on the view moves 80 of 864 pin slacks (the APB outputs by 11.6 ns). The
+flow's own mode keeps ``all_registers -clock`` and the reset pins as they
+are, since scan replacement swaps every register instance after the
+floorplan, and the stage SDCs that the flow writes would otherwise hold empty
+lists. In the block the two forms cover the same endpoints. In shift mode
 ``scan_en`` has input delays against all three clocks, so the scan enables
 also end paths between clocks, and the hold exceptions between ``core_clk``
 and ``apb_pclk`` cover them too. Sign-off also counts the case analysis of
@@ -1356,3 +1377,18 @@ still merges registers of the same next state and removes registers of a
 constant value: 55 registers of the RTL, listed under ``[[retimed]]`` in
 ``signoff/mfu.toml``, have no partner in the netlist, and what they feed is
 compared by the sign-off's random runs (run ``rtltest`` in ``runs/``).
+
+On run ``base_eco4`` the sign-off's comparison of the final netlist with the
+RTL (item ``rtl``) proves 32,266 of its 33,946 compare points. The other 1,680
+rest on its 64 random runs of 20,000 cycles: 823 points that read the
+``[[retimed]]`` registers (811 registers and bits 23, 29 and 31 of ``din0`` on
+the macros of banks 0 to 3) and 857 registers whose proof does not finish.
+611 of them never changed in those runs. The comparison of the final netlist
+with the synthesized one (item ``equiv``) proves every point. The gate-level
+bench, run again on both netlists with a count of changes on those points,
+moves 770 of the 1,680 repeatedly, all of them unmatched points and among
+them the twelve macro inputs (``test=random`` and ``test=resets`` each move
+all 770). 910 registers are neither proved nor moved by any bench run: the
+857 undecided ones, among them the stage B operand files of lanes 0 to 3,
+which are not used at six lanes, and 53 unmatched ones. These registers are not shown to match the RTL.
+The counts, and the way they were measured, are in ``runs/equivalence.rst``.

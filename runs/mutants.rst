@@ -28,14 +28,17 @@ and 14. Two mutants were set aside by the tool's rule and redrawn.
        column builder's BASE commands carry an immediate, which uses no port
    * - 20
      - ``mfu_mac_lane``, lane 1's early retire condition inverted
-     - not examined yet
+     - below: it only delays commands to lane 1, which moves result timing,
+       and the workload's 1,786 cycles per model stay within the limit of
+       1,800
    * - 31
      - ``mfu_column_builder``, a constant in the PHASE_LEVEL capture index
      - outside PHASE_LEVEL no command uses the captured immediate (drawn as
        30 before)
    * - 100
      - ``mfu_lane_arbiter``, the command kind term of ``lanes_ready``
-     - not examined yet
+     - below: no BASE command of the column stream ever finds one of its
+       lanes blocked, so ``lanes_ready`` is the same in every cycle
    * - 102
      - ``mfu_column_builder``, ``quiet`` ignores a clear that waits in the
        command register
@@ -45,6 +48,141 @@ and 14. Two mutants were set aside by the tool's rule and redrawn.
 Survivors 10, 18 and 31 were checked with monitors bound into a build of the
 unchanged RTL over all twelve bench runs, which counted no case in which the
 mutated signal could differ.
+
+Survivor 20
+-----------
+
+Lane 1's ``retire_early`` tells the arbiter that the result at the head of
+the lane's queue retires in the current cycle without a port. A file-only
+result frees its credit and its file slot to a command in that same cycle,
+and a result with a column-buffer word frees them in the cycle after its port
+grant (specification, section Lane operations). The mutant swaps the two cases
+for lane 1. A file-only result then frees its credit and slot one cycle late,
+which can only delay a command. A word result frees them from its first cycle
+at the queue head, before its grant, and this is the only way in which the
+mutant could accept a command that the design refuses.
+
+Such an early acceptance could change a result only by reading a file slot
+before the waiting word reaches the file, or by overfilling the lane's queue.
+The file is written at the grant, and a command accepted in the same cycle
+reads it four cycles later, so the word would have to wait four cycles or
+more for its grant. Filling the queue takes a longer wait still. Lane 1 waits
+only while a debug read or lane 0, which goes first, takes the same macro.
+Every debug read needs an APB access of its own, and two debug reads were
+never closer than 22 core cycles in the bench runs.
+
+The argument was checked with a monitor bound into a build of the unchanged
+RTL, which evaluated lane 1's arbiter conditions with both versions of
+``retire_early`` in every cycle, and with a build of the mutant, which checked
+every lane 1 operand file read against the writes accepted before it. Both
+ran the twelve bench runs and 240 extra streams of 24 frames each, run as
+``test=random`` from cases that the model wrote outside the repository (trees
+of 1 to 16 joints, with 0 to 90% of the joints after the first on the base,
+random gaps on both links and random debug reads), which the unchanged RTL
+passes. Ten of the streams were also run as ``test=workload``, whose links
+have no gaps. The mutant built from the RTL gave the same ``model_last`` and
+``result_last`` cycles as sign-off's own mutant build on all twelve bench
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - bench runs
+     - 240 streams
+   * - lane 1 word results, and the longest wait for a port grant
+     - 6,845, 3 cycles (2 for a word that also goes to the file)
+     - 227,421, 3 cycles (2)
+   * - cycles in which the mutant's early return would free lane 1 for an
+       offered command
+     - 211, each also held by another lane or a port
+     - 11,979, each also held
+   * - cycles in which the mutant's lane 1 condition refuses an offered
+       command that the design's admits
+     - 3,348
+     - 79,301
+   * - mutant, lane 1 file reads that missed an earlier write
+     - none of 42,486
+     - none of 908,918
+   * - mutant, most accumulations in flight on lane 1, and most results
+       queued
+     - 4 and 1
+     - 4 and 1
+   * - mutant against the model
+     - ``BENCH PASS`` on all twelve
+     - ``BENCH PASS`` on all 240
+   * - ``result_last`` cycle against the design
+     - 0 to 168 cycles later (``test=resets`` aside, where the core resets
+       meet other frames in flight)
+     - 133 cycles earlier to 262 later, because the bench draws its gaps and
+       debug reads cycle by cycle, and 0 to 102 later on the ten streams with
+       gap-free links
+
+On the 12-joint serial chain the workload run reads 1,786 cycles per model on
+the mutant and 1,772 on the design. Result timing is the only port-visible
+change. The specification limits cycles per model to 1,800 at six lanes and
+gives no per-model latency, so no check written from the specification can
+catch the mutant. A check that held the workload to the 1,772 cycles that the
+specification reports as measured would catch it, but that figure is a
+measurement and not a requirement. Survivor 20 stays a survivor, and the
+design is unchanged.
+
+Survivor 100
+------------
+
+``lanes_ready`` lets a command through when none of the lanes that it names
+is blocked, and lets every command other than a TERM through at once. The
+mutant removes the kind test for the column stream, so that a BASE command of
+the column builder waits while one of its lanes is blocked. The mutant differs
+only in a cycle in which the column stream offers a BASE command and one of
+its lanes is blocked.
+
+A column BASE command carries the builder's default ``clear``, but no file
+write and no file operand, so only three of the arbiter's conditions can
+block a lane for it: an accumulation of another stream in flight on the lane,
+four accumulations in flight, and a first term of stage B or of the composite
+stream offered to the lane in the same cycle.
+
+#. At six lanes stage B uses lanes 4 and 5, and the column stream lanes 0 to
+   3, so stage B never holds or reserves a column lane.
+#. The composite stream uses lanes 0 to 2, and the column builder names them
+   only in a batch that starts with ``progress`` at 1. The accumulator sets
+   that value once its pass is over and every word write of the pass has
+   landed. Its last file-only accumulations lie more than 40 commands
+   further back and have retired, and the next model's composite pass starts
+   only after the column builder reports done, which waits until every column
+   accumulation has retired.
+#. PHASE_BATCH_BASE follows PHASE_BATCH_WAIT, which waits for ``quiet``, so no
+   column accumulation is in flight when a batch's BASE commands go out.
+#. PHASE_ROTATE follows the 24 terms of a level, which form six
+   accumulations on each walking lane. The three of the new force ended at
+   least 15 commands earlier and have retired, so at most three are in
+   flight, one fewer than the credits.
+
+A monitor bound into a build of the unchanged RTL counted the cycles in which
+a BASE command of the column stream was offered with one of its lanes
+blocked, over the twelve bench runs and the 240 streams described under
+survivor 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - bench runs
+     - 240 streams
+   * - column BASE commands offered
+     - 4,593
+     - 115,783
+   * - of those, with a blocked lane
+     - none
+     - none
+   * - ``model_last`` and ``result_last`` cycles of a build of the mutant
+     - the same as the design
+     - the same as the design
+
+Sign-off's own mutant build also gave the design's cycles on the twelve bench
+runs. No port sequence tells the mutant apart at six lanes, so survivor 100
+stays a survivor, and the design is unchanged.
 
 Survivor 102
 ------------

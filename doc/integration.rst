@@ -9,8 +9,11 @@ section Floorplan). Signals use met1 to met4. The block's supply pins are its
 met5 straps, and the rest of met5 belongs to the chip.
 
 Every figure below names the run that gave it. The views in use are those of
-run ``base_eco4`` of commit 6496f76, the signed-off layout, as made by
-``make views`` at the current HEAD. ``make views-read`` reads the views
+release 1.1, run ``base_eco4``, the signed-off layout: ``make signoff
+NUM_CORES=6`` on a fresh clone of commit 43ab1e0, whose flow inputs are those
+of commit c9298fb, signed off again with the release's record at commit
+05e14d3, and its views made by ``make views`` at that commit. ``make
+views-read`` reads the views
 back and prints every figure of this document that comes from them or from
 sign-off's output (`Regenerating the figures`_), so the tables can be
 refreshed for a later run in a few minutes.
@@ -32,8 +35,10 @@ Views
      - OpenROAD ``write_abstract_lef -bloat_occupied_layers`` on the final
        database, with its met5 obstruction removed
    * - Liberty
-     - ``mfu_ss_100C_1v60.lib``, ``mfu_ff_n40C_1v95.lib``
-     - OpenROAD ``write_timing_model``, one session for each corner
+     - ``mfu_ss_100C_1v60_late.lib``, ``mfu_ss_100C_1v60_early.lib``,
+       ``mfu_ff_n40C_1v95_late.lib``, ``mfu_ff_n40C_1v95_early.lib``
+     - OpenROAD ``write_timing_model``, in sessions of their own for each
+       corner and side
    * - netlist
      - ``mfu.v``
      - OpenROAD ``write_verilog`` on the final database, scan chains and
@@ -51,13 +56,47 @@ Views
 ``make views`` runs after ``make signoff`` and writes the views of the closed
 variant (``scripts/write_views.tcl``). ``VIEWS_VARIANT`` and
 ``VIEWS_PARASITICS`` name another variant and its sign-off's parasitics. Each
-corner's Liberty view is written in an OpenROAD session of its own, with only
-that corner loaded, because with both corners loaded the fast view takes the
-slow corner's clock-to-output delays. The views are timed in ``func`` mode on
-sign-off's own parasitics of each corner, with the SDC's 5% derates and
-without its ``set_driving_cell`` line, since ``write_timing_model`` would
-otherwise count the input driver into every arc. The clocks' source latency is
-set to zero, so the chip adds its own.
+corner is loaded alone, because with both corners loaded the fast view takes
+the slow corner's clock-to-output delays. The views are timed in ``func`` mode
+on sign-off's own parasitics of each corner, in three sessions per corner.
+
+#. The first session reads the block SDC as delivered and writes the edge
+   that the SDC's ``buf_4`` gives at every input pin, rising and falling.
+#. The late session holds every input to that edge and reads the SDC without
+   its ``set_driving_cell`` line, since ``write_timing_model`` would count
+   the driver into every arc.
+#. The early session does the same with early delays only.
+
+``write_timing_model`` sets the SDC's derates aside, so the sessions carry the
+block's OCV in their libraries instead: run-time copies of the kit's libraries
+with every cell delay table scaled by the SDC's derate, 0.95 and 1.05 on the
+cells and 0.90 and 1.10 on the SRAM (``scripts/view_liberty.py``, in
+``build/views_work``). The late session reads the 0.95 copies as its minimum
+and the 1.05 copies as its maximum library, so that its setup arcs hold the
+late data path against the early clock, its hold arcs the early data path
+against the late clock, and its clock-to-output arcs the late delays. The
+early view takes its clock-to-output arcs from the early session and its
+check and clock-tree arcs from the late one. Net delays are not derated in
+the views. Every clock pin carries the edge that the views were written at
+as its ``max_transition``. The clocks' source latency is set to zero, so the
+chip adds its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the chip's analysis
+     - view, for each corner
+   * - maximum delays and setup checks
+     - ``mfu_<corner>_late.lib``, read with ``read_liberty -max``
+   * - minimum delays and hold checks
+     - ``mfu_<corner>_early.lib``, read with ``read_liberty -min``
+
+The views carry the block's 5% and 10% derates, so the chip sets the derate of
+the ``mfu`` cell to 1.0 and derates only its own cells and nets. Nothing may
+be timed in a view session before ``write_timing_model``: on run
+``base_eco4`` of commit 6496f76, delays found beforehand with the SDC's output
+loads stayed cached after the tool set those loads aside and added 0.1 ns to
+every output arc.
 
 ``scripts/kit_setup.py`` writes ``build/kit``: the 256x32 macro's LEF with an
 antenna gate area of 0.06 um2 on each of its 57 inputs, its typical Liberty
@@ -123,7 +162,7 @@ Outline and pins
      - 22
      - x 1,268.31 to 1,352.77
 
-The figures are read from the LEF of run ``base_eco4`` of commit 6496f76.
+The figures are read from the LEF of run ``base_eco4`` of release 1.1.
 Pins on met2 are 0.28 x 2 um and pins on met3 are 2 x 0.3 um, each touching
 its edge. The
 telemetry pins face each other across the die at the height of the telemetry
@@ -135,7 +174,7 @@ wire over the block below met5. Between the supply straps met5 is the chip's.
 ``write_abstract_lef -bloat_occupied_layers`` obstructs the whole outline on
 met5 as well, and ``make views`` removes that rectangle, so on met5 the LEF
 holds only the supply straps (read-back item ``lef/met5``, PASS on run
-``base_eco4`` of commit 6496f76).
+``base_eco4`` of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -170,49 +209,70 @@ Clocks
      - insertion delay, ss / tt / ff (ns)
      - skew at the port registers, ss / tt / ff (ns)
      - pin capacitance, ss / ff (pF)
+     - slowest edge at the pin, ss / ff (ns)
    * - ``core_clk``
      - 80 MHz
      - 375 ps
-     - 4.714 / 2.597 / 1.700
-     - 0.251 / 0.157 / 0.113
-     - 0.174 / 0.146
+     - 4.438 / 2.480 / 1.642
+     - 0.225 / 0.143 / 0.106
+     - 0.0094 / 0.0093
+     - 0.067 / 0.028
    * - ``apb_pclk``
      - 40 MHz
      - 750 ps
-     - 0.885 / 0.502 / 0.340
-     - 0.009 / 0.006 / 0.005
-     - 0.039 / 0.035
+     - 1.011 / 0.577 / 0.393
+     - 0.008 / 0.005 / 0.004
+     - 0.0090 / 0.0089
+     - 0.066 / 0.028
    * - ``tlm_clk``
      - 62.5 MHz
      - 480 ps
-     - 2.565 / 1.416 / 0.911
-     - 0.254 / 0.142 / 0.083
-     - 0.222 / 0.199
+     - 2.193 / 1.234 / 0.812
+     - 0.216 / 0.118 / 0.067
+     - 0.0101 / 0.0098
+     - 0.070 / 0.029
 
 The insertion delay is sign-off's mean clock arrival at the block's registers
 in ``func`` mode, counted from an ideal edge at the source with a
-``sky130_fd_sc_hd__buf_4`` driving the pin (run ``base_eco4`` of commit
-6496f76, ``report.json`` figures ``clock_arrival_*``). The skew is the largest
+``sky130_fd_sc_hd__buf_4`` driving the pin (run ``base_eco4`` of release 1.1,
+``report.json`` figures ``clock_arrival_*``). The skew is the largest
 distance of a port register from that mean (sign-off's ``clocks`` check, same
 run). The hold uncertainty is 50 ps on every clock. The pin capacitances are
-those of the Liberty views of that run. With an ideal edge at the pin, the
-views give the block's clock tree as 3.106 to 4.557 ns at ss and 1.147 to
-1.676 ns at ff for ``core_clk``, 0.657 to 0.674 and 0.259 to 0.268 ns for
-``apb_pclk``, and 1.420 to 1.822 and 0.537 to 0.670 ns for ``tlm_clk``
-(``min_clock_tree_path`` and ``max_clock_tree_path``).
+those of the Liberty views of that run.
+
+Each clock pin drives one ``clkbuf_16`` beside it, inside the core, and that
+buffer drives the block's tree (``flow/clock_roots.tcl``). The slowest edge at
+the pin is the edge that the SDC's ``buf_4`` gives there at each corner, as
+measured when the views are written. The views are written at that edge and
+carry it as the clock pin's ``max_transition``, so the chip delivers each
+clock with an edge no slower than the table's. A faster edge is allowed; the
+read-back timed the table's edge only. With
+that edge at the pin, the views give the block's clock tree as 3.394 to
+5.318 ns at ss and 1.251 to 1.956 ns at ff for ``core_clk``, 0.916 to 1.028
+and 0.354 to 0.399 ns for ``apb_pclk``, and 1.921 to 2.494 and 0.716 to
+0.907 ns for ``tlm_clk`` (``min_clock_tree_path`` and
+``max_clock_tree_path`` of the late views).
+
+On release 1.0 the pins carried the root wire of each tree: 0.174 pF on
+``core_clk`` and 0.222 pF on ``tlm_clk`` at ss, and behind the ``buf_4`` an edge
+of 0.749 and 0.957 ns, which moved the block's registers by up to 0.40 ns
+against views written with an ideal edge. The driver beside the pin took
+0.276 ns off the ``core_clk`` insertion at ss (4.714 ns on release 1.0) and
+0.372 ns off ``tlm_clk`` (2.565 ns), and added 0.126 ns to ``apb_pclk``
+(0.885 ns), whose pin had loaded only 0.039 pF.
 
 The SRAM clock pins hang on the ``core_clk`` register tree. On the same run
-(``make clock-report``, sign-off's parasitics) they are clocked 0.271 ns
-before to 0.549 ns after their read-data registers at ss (clk0 at 4.995 to
-5.559 ns), and 0.051 ns before to 0.204 ns after at ff (clk0 at 1.648 to
-1.838 ns). These figures bear on paths through the
+(``make clock-report``, sign-off's parasitics) they are clocked 0.253 ns
+before to 0.553 ns after their read-data registers at ss (clk0 at 4.692 to
+5.274 ns), and 0.044 ns before to 0.214 ns after at ff (clk0 at 1.589 to
+1.788 ns). These figures bear on paths through the
 SRAMs, whose timing rests on the macro's typical-only view, and are
 estimates.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The chip's clock must therefore reach each block clock pin
 earlier than the chip's own registers on that interface by the block's
-insertion delay: 4.714 ns for ``core_clk`` at ss, less at the faster corners
+insertion delay: 4.438 ns for ``core_clk`` at ss, less at the faster corners
 as the table shows. The chip balances the registers that drive and capture
 the block's ports against the mean arrival inside the block, with the block's
 tree counted as part of its own. A chip that leaves the block's clock pins
@@ -273,7 +333,9 @@ are dropped. The interface document gives the rest.
 
 With ``test_mode`` high the synchronizers are bypassed and each reset acts
 directly from its pin. In ``func`` mode the reset pins have a 12.5 ns bound
-and no hold check, since each is synchronized inside the block.
+and no hold check, since each is synchronized inside the block. The block SDC
+leaves the bound out on a top that holds the block as its timing view, where
+the chip times its reset tree to the views' check on each reset pin.
 
 Port budgets
 ------------
@@ -297,32 +359,32 @@ arrival at an input, and the chip's shortest path after an output, is 0 ns.
      - ``core_clk``
      - 5.6 ns
      - 45% of 12.5 ns, adjacent kinematics block
-     - setup 2.721 / 4.466, hold 1.125 / 1.804
-     - setup 5.362 / 5.834, hold 0.280 / 0.568
+     - setup 2.772 / 4.484, hold 1.163 / 1.790
+     - setup 5.377 / 5.838, hold 0.288 / 0.565
    * - result-out
      - ``core_clk``
      - 6.25 ns
      - 50% of 12.5 ns, MPC solver across the die
-     - setup 1.066 / 3.256, hold 0.773 / 1.624
-     - setup 4.367 / 4.957, hold 0.169 / 0.502
+     - setup 1.094 / 3.270, hold 0.800 / 1.588
+     - setup 4.379 / 4.962, hold 0.167 / 0.493
    * - APB
      - ``apb_pclk``
      - 10 ns
      - 40% of 25 ns
-     - setup 9.025 / 12.790, hold 0.664 / 0.994
-     - setup 12.607 / 13.759, hold 0.154 / 0.298
+     - setup 8.984 / 12.795, hold 0.653 / 0.995
+     - setup 12.594 / 13.766, hold 0.150 / 0.298
    * - telemetry in
      - ``tlm_clk``
      - 8 ns
      - 50% of 16 ns
-     - setup 2.320, hold 1.190
-     - setup 5.917, hold 0.369
+     - setup 2.386, hold 1.259
+     - setup 5.923, hold 0.410
    * - telemetry out
      - ``tlm_clk``
      - 8 ns
      - 50% of 16 ns
-     - setup 3.865, hold 0.924
-     - setup 6.343, hold 0.261
+     - setup 3.963, hold 0.931
+     - setup 6.377, hold 0.262
    * - test
      - the chain's clock
      - 6.25 ns
@@ -334,12 +396,8 @@ The budgets are the requirements' and stand in ``signoff/mfu.limits.toml``.
 The slacks are those of the block on sign-off's parasitics with the budgets,
 drivers and loads above, read by ``scripts/read_views.py`` in a session that
 agrees with sign-off's own timing facts for every interface (run
-``base_eco4`` of commit 6496f76). The session reproduces sign-off's worst
-setup at both corners and its worst hold at ff. At ss sign-off's worst hold,
-+0.484 ns, is a removal check, from ``u_tlm_reset.second_stage`` to the reset
-pin of ``u_telemetry.out_valid``. The session leaves recovery and removal
-checks out, so it reads +0.514 ns there, and the read-back reports the
-mismatch as a FAIL (``liberty/block_session/ss/hold``). A
+``base_eco4`` of release 1.1). The session times recovery and removal too,
+and reproduces sign-off's worst setup and hold at both corners. A
 positive slack is margin that the chip may spend beyond the budget on that
 interface. In shift mode every port has a budget of 20 ns in and out. The
 model-in and result-out links are registered at the pins on both sides of the
@@ -348,172 +406,133 @@ handshake.
 Timing views
 ------------
 
-``scripts/read_views.py`` loads both Liberty views into OpenSTA on a top
-that holds one instance of ``mfu`` (written into its work folder), with the
-block SDC. The abstract has no registers, so the SDC's budgets count from the
-clock at the block's pins, with the same numbers. The views already carry the
-block's insertion delay and its 5% derate, so the session does not derate the
-block's cell again. To compare with the block, each figure of the abstract is
-moved by the arrival at the register that the block's budgets count from
-(early or late, as the check uses it). The table gives what is left, the view
-against the block, in ns (run ``base_eco4`` of commit 6496f76, views as
-made by ``make views`` at the current HEAD). A positive figure means that the
-view is optimistic.
+``scripts/read_views.py`` reads the views back in OpenSTA on a top that holds
+one instance of ``mfu`` (written into its work folder), as a chip would: for
+each corner in a session of its own, the late view with ``read_liberty
+-max`` and the early view with ``read_liberty -min``, and the block SDC as
+delivered, drivers and loads included. The abstract has no registers, so the
+SDC's budgets count from the clock at the block's pins, with the same
+numbers, and the session does not derate the block's cell again. Each figure
+of the abstract is then moved by the arrival at the register that the block's
+budgets count from, the late arrival for setup and the early one for hold,
+and compared with the same check in a session that times the block itself on
+sign-off's parasitics, with the SDC's drivers and loads, and with recovery
+and removal timed. That session agrees with sign-off's worst setup and hold
+at both corners and with sign-off's timing facts for every interface.
+
+The table gives the view against the block, in ns, for run ``base_eco4`` of
+release 1.1 (layout built by ``make signoff`` from a fresh clone of commit
+43ab1e0, views written by ``make views`` and read back by ``make views-read``
+at commit 05e14d3). A positive figure means that the view is optimistic. The
+read-back fails any figure over 50 ps either way.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - check
-     - ss, buf_4 drivers
-     - ss, no drivers
-     - ff, buf_4 drivers
-     - ff, no drivers
+     - ss
+     - ff
    * - model-in, in
-     - setup / hold
-     - +0.084 / +0.550
-     - +0.329 / +0.277
-     - +0.078 / +0.148
-     - +0.106 / +0.113
+     - setup
+     - -0.003
+     - +0.001
+   * - model-in, in
+     - hold
+     - -0.003
+     - +0.001
    * - model-in, out
-     - setup / hold
-     - +0.960 / -0.345
-     - +0.181 / +0.001
-     - +0.539 / -0.064
-     - +0.308 / -0.003
+     - setup
+     - -0.001
+     - +0.002
+   * - model-in, out
+     - hold
+     - -0.000
+     - +0.003
    * - result-out, in
-     - setup / hold
-     - +0.148 / +0.532
-     - +0.377 / +0.264
-     - +0.092 / +0.142
-     - +0.117 / +0.109
+     - setup
+     - -0.003
+     - +0.005
+   * - result-out, in
+     - hold
+     - -0.003
+     - +0.002
    * - result-out, out
-     - setup / hold
-     - +0.989 / -0.359
-     - +0.211 / -0.014
-     - +0.544 / -0.076
-     - +0.312 / -0.016
+     - setup
+     - -0.003
+     - +0.002
+   * - result-out, out
+     - hold
+     - -0.002
+     - +0.002
    * - APB, in
-     - setup / hold
-     - +0.184 / +0.133
-     - +0.244 / +0.063
-     - +0.067 / +0.041
-     - +0.081 / +0.022
+     - setup
+     - -0.008
+     - -0.001
+   * - APB, in
+     - hold
+     - -0.000
+     - +0.000
    * - APB, out
-     - setup / hold
-     - -11.605 / +0.030
-     - -11.814 / +0.130
-     - -11.716 / +0.027
-     - -11.790 / +0.055
+     - setup
+     - +0.000
+     - +0.000
+   * - APB, out
+     - hold
+     - +0.000
+     - +0.000
    * - telemetry in
-     - setup / hold
-     - +0.008 / +0.475
-     - +0.275 / +0.165
-     - +0.057 / +0.099
-     - +0.078 / +0.071
+     - setup
+     - +0.009
+     - +0.012
+   * - telemetry in
+     - hold
+     - +0.005
+     - +0.006
    * - telemetry out
-     - setup / hold
-     - +0.231 / -0.397
-     - +0.004 / +0.001
-     - -0.004 / -0.078
-     - -0.005 / -0.015
+     - setup
+     - +0.004
+     - +0.008
+   * - telemetry out
+     - hold
+     - +0.001
+     - +0.002
 
-Three causes account for every difference over 50 ps.
+Every figure lies within 12 ps, on the optimistic side by at most 12 ps
+(telemetry input setup at ff), and the read-back passes all 107 of its
+items. The block session reads sign-off's worst setup and hold to 0.1 ps at
+both corners, with recovery and removal timed.
 
-- The SDC's crossing exceptions. The block SDC of the current HEAD writes the
-  12.5 ns maximum delays between ``core_clk`` and ``apb_pclk`` from
-  ``all_registers -clock``. In the abstract the one instance ``u_mfu`` is a
-  register of every clock, so these exceptions take over the setup check of
-  every ``core_clk`` and ``apb_pclk`` output (the abstract's path reports
-  show ``max_delay`` 12.5 as the required time). A maximum delay carries no
-  setup uncertainty, and with ``-ignore_clock_latency`` the ``buf_4`` on the
-  clock pin appears not to be counted. The model-in and result-out outputs
-  read 0.18 to 0.31 ns optimistic without drivers and up to 0.99 ns with
-  them, and the APB outputs, against 12.5 ns in place of the 25 ns period,
-  11.6 ns pessimistic. The block's own figures are not affected. A
-  chip that times the abstract with the block SDC must leave these two
-  exceptions out, and the output setup of these three interfaces is not
-  judged by this read-back.
-- The derate. A Liberty arc holds one value, so under the SDC's 5% derate the
-  views cannot keep both the early and the late delay of the block's clock
-  tree and data paths. Without drivers this leaves up to 0.38 ns at ss and
-  0.12 ns at ff, optimistic on every input check and of either sign on the
-  outputs that the first cause leaves alone. A one-off check on run
-  ``base_eco4`` of the earlier rebuild wrote the slow view with the SDC's
-  derates removed and timed the block the same way, both without drivers,
-  and every interface then agreed within 0.011 ns. It was not repeated on
-  commit 6496f76.
-- The clock pin's slew. The views are written with an ideal edge at the clock
-  pins, and their arcs do not depend on the clock's slew. In the block, a
-  ``buf_4`` into the ``core_clk`` pin gives a slew of about 0.75 ns at ss,
-  which slows the first stage of the block's tree, while in the abstract it
-  adds only its own delay. The block's registers are therefore later than the
-  views say, by the same amount for every port of one clock, up to 0.40 ns at
-  ss and 0.06 ns at ff. The chip's own tree will drive the pins with a
-  sharper edge, so the chip's figure lies between the two columns.
+The block SDC's exceptions name the block's own registers: the crossing
+limits between ``core_clk`` and ``apb_pclk`` start from the 38 core and 19
+APB registers that launch the crossings, and the reset bounds stand only
+where the design holds the kit's registers. On the one-instance top they
+match nothing. The read-back times every pin of the view with the SDC's
+exceptions and without them (item ``liberty/exceptions/abstract``): all 864 pin slacks are equal.
+``make views-read-fails`` shows the item failing on the crossing limits of
+release 1.0, written from ``all_registers -clock``, which match the view's
+one instance and move 80 of its 864 pin slacks, the APB outputs by 11.6 ns
+(run ``base_eco4`` of release 1.1).
 
-Until the views carry the spread, the chip keeps the margins below on the
-block's ports when it times them on the views, or times them on the netlist
-and SPEF. Each is the largest optimism of the views in the table, with or
-without drivers, from the derate and the clock pin's slew (run ``base_eco4``
-of commit 6496f76). The output setup figures come from telemetry out alone,
-since the SDC's exceptions hide the other outputs' setup on this read-back.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - input setup
-     - input hold
-     - output setup
-     - output hold
-   * - ss
-     - 0.38 ns
-     - 0.55 ns
-     - 0.23 ns
-     - 0.13 ns
-   * - ff
-     - 0.12 ns
-     - 0.15 ns
-     - none
-     - 0.06 ns
-
-The chip applies no derate of its own to the ``mfu`` cell, since the views
-carry the block's 5%.
-
-``make views`` printed a worst hold slack of +0.03 ns at the fast corner
-(run ``base_eco4`` of commit 6496f76). It is a block-level figure without
-input drivers, on the path from ``scan_in[0]`` to the scan data pin of
-``u_reciprocal.remainder_top[8]``. That path is timed in ``func`` mode
-against the 6.25 ns test budget, and the scan data pin's hold check stands
-with ``scan_en`` low. The read-back
-reproduces it as +0.034 ns, with the SDC read before the SPEF as
-``make views`` does. With the ``buf_4`` drivers the same path reads +0.172 ns,
-and sign-off's worst hold, +0.151 ns, is the internal path from
-``g_lane[0].u_lane.last2`` to ``g_lane[0].u_lane.done3``, which the input
-drivers do not touch. The slow corner's figure is +0.35 ns on the
-same scan path. An ideal edge at ``scan_in[0]`` is the only case that reads
-+0.03 ns, and any real driver gives the path more margin.
-
-The SDC counts its budgets from ``at_mean_arrival`` in the sign-off's
-``/opt/signoff/sdc.tcl``. A chip tool without that file reads the budgets as
-plain numbers against each clock at the pin, which is what the read-back of
-the abstract does.
+Release 1.0's views were optimistic by up to 0.55 ns, and its integration
+notes asked the chip for margins by hand on every interface. Those margins
+are withdrawn. ``runs/sixth_pass.rst`` gives the table of release 1.0 beside
+that of release 1.1, and the causes.
 
 Netlist and parasitics
 ----------------------
 
 The gate-level testbench on the final netlist passes. Sign-off's ``gatesim``
-check on run ``base_eco4`` of commit 6496f76 reads "passes from seed1,
+check on run ``base_eco4`` of release 1.1 reads "passes from seed1,
 seed2, seed3, ones" for ``final/test=workload`` and for each of the other eleven runs
-(``report.json``). It was not run again for these notes.
+(``report.json``, read-back item ``gatesim``).
 
 The SPEF names the antenna diodes of the layout, so ``make views`` writes
 ``mfu.v`` from the final database with the diodes kept and only fill, decap
 and tap cells removed. The flow's own final netlist leaves the diodes out,
 and against it the reader loses their nodes (1,209 partly annotated nets at
 each corner on run ``base_eco4`` of the earlier rebuild). The SPEF of run
-``base_eco4`` of commit 6496f76, read against the ``mfu.v`` of the current
+``base_eco4`` of release 1.1, read against the ``mfu.v`` of its
 ``make views``, leaves no loaded net without parasitics (1,506 drivers
 without loads need none) and no net partly annotated at either corner, and
 names no instance that the netlist lacks. The chip reads the block's SPEF
@@ -542,7 +561,7 @@ Scan
      - 258
 
 The lengths are measured by the scan shift simulation of the final netlist of
-run ``base_eco4`` of commit 6496f76 (10,592 flops in 10 chains). Chain ``i``
+run ``base_eco4`` of release 1.1 (10,592 flops in 10 chains). Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the clock of its domain. The
 SRAMs are not scanned, and the six flops of the reset synchronizers are on no
 chain.
@@ -561,8 +580,9 @@ In shift mode ``scan_en`` is timed against each shift clock with a budget of
 clock that it is timed against. Sign-off of commit 6496f76 held ``scan_en``
 high in shift mode, so the figures below come from a second sign-off of the
 same layout, run ``base_eco4`` of commit 6496f76, with the shift-mode
-constraints of the current HEAD (``signoff_f3``, SIGNOFF PASS, its
-shift-mode timing reports and facts). Each is the worst ``scan_en`` path to the registers and
+constraints of commit ca7b5a2 (``signoff_f3``, SIGNOFF PASS, its
+shift-mode timing reports and facts). They were not read again on release
+1.1, whose sign-off times ``scan_en`` the same way and passes. Each is the worst ``scan_en`` path to the registers and
 clock gates of that clock.
 
 .. list-table::
@@ -606,19 +626,19 @@ written by ``scripts/power_sources.py`` from the outline).
    * - ``VDD``
      - 3%, 54 mV
      - 1%, 18 mV
-     - 0.356%, 6.41 mV
+     - 0.357%, 6.42 mV
      - 2%, 36 mV
    * - ``VSS``
      - 3%, 54 mV
      - 1%, 18 mV
-     - 0.354%, 6.37 mV
+     - 0.355%, 6.38 mV
      - 2%, 36 mV
 
 The IR limit is 3% of 1.80 V on each rail. Drops add across levels, so the
 3% is shared between the chip's grid and the block's. The block's sign-off
 checks its own drop against the whole 3% (``signoff/mfu.limits.toml``), and
 this split is the budget for integration. The block takes 1% and measures
-about a third of it (run ``base_eco4`` of commit 6496f76, sign-off's ``ir``
+about a third of it (run ``base_eco4`` of release 1.1, sign-off's ``ir``
 check, an estimate since the SRAMs' power is a rule). The margin
 covers what the block's figure leaves out: the SRAMs' power is a rule of
 4 mW each and not characterized, the activity has no glitch power, and a
@@ -628,10 +648,10 @@ other 2% up to the strap ends, at the worst strap.
 
 Sign-off's power check gives 131.9 mW at tt, 1.80 V, on the testbench's
 workload run (12 models back to back, 297.3 us) on run ``base_eco4`` of
-commit 6496f76: 99.9 mW from the cells and
+release 1.1: 99.9 mW from the cells and
 the SRAMs' typical Liberty (12.4 mW of it in the eight SRAMs) and 32 mW for
 the SRAMs at 4 mW each, which sign-off adds. The clock network takes
-36.3 mW and leakage 0.08 mW. These figures rest on the SRAM's typical-only
+36.4 mW and leakage 0.08 mW. These figures rest on the SRAM's typical-only
 view and are estimates. At 1.80 V the block draws about 73 mA, about 0.6 mA
 at each strap end if the straps share it evenly (an estimate for the chip's
 grid).
@@ -673,7 +693,7 @@ Fetch latency and throughput
 The measured figures are the ``FIGURE fetch_cycles`` and ``FIGURE
 model_cycles`` lines of the testbench's workload run, in sign-off's ``bench``
 check on the RTL and in its ``gatesim`` check on the final netlist of run
-``base_eco4`` of commit 6496f76. All four gate-level workload runs (from
+``base_eco4`` of release 1.1. All four gate-level workload runs (from
 three random initial states and from all ones) print the same figures. The synthesized netlist gives the
 same. The block has 6 lanes (``runs/lane_count.rst``).
 
@@ -687,10 +707,11 @@ What was not checked
 - No timing view covers ``shift`` mode, and the views were written with
   ``scan_en`` and ``test_mode`` held low. A capture cycle with ``test_mode``
   high was not simulated.
-- The views' output setup of model-in, result-out and APB was not judged on
-  run ``base_eco4`` of commit 6496f76, since the SDC's crossing exceptions
-  take over those checks on the abstract. The views without the SDC's
-  derates were checked only on the earlier rebuild.
+- The views derate cell delays only. Net delays inside the block carry no
+  derate in the views, while the block SDC derates them by 5%; the read-back
+  measures what that leaves, within 12 ps on release 1.1.
+- The views were read back with the SDC's ``buf_4`` edge at the clock pins.
+  A chip edge faster than the table's was not timed.
 - The SRAM has a typical timing view only, and its power is a rule of 4 mW.
   Figures that rest on either are estimates.
 - The IR drop is static. No dynamic drop or electromigration was analysed.
@@ -727,24 +748,11 @@ session logs and the worst path of each interface into its work folder.
 The scan chain lengths come from the project's scan shift simulation
 (``make scan-shift FINAL_NETLIST=...``, run by ``make signoff``). The SRAM
 clock pins against their read-data registers come from ``make clock-report``.
-One figure comes from a one-off check on run ``base_eco4`` of the earlier
-rebuild that no script repeats: the slow view written and the block timed
-without the SDC's derates.
 
-On run ``base_eco4`` of commit 6496f76, with the views of the current
-``make views``, the read-back gave 95 items, 20 of them FAIL, all described
-above:
-
-- ``liberty/block_session/ss/hold``, since sign-off's worst hold at ss is a
-  removal check that the session leaves out (+0.484 ns against +0.514 ns).
-- The output setup of model-in and result-out at both corners (four items,
-  0.54 to 0.99 ns optimistic), from the SDC's crossing exceptions on the
-  abstract.
-- The 15 input and output checks where the derate or the clock pin's slew
-  leaves the view optimistic by more than 50 ps.
-
-The LEF's met5, the SPEF against ``mfu.v``, the GDS against the LEF, the
-gate-level runs and the bench figures pass. ``make views-read-fails`` exits
-0: its read-back of the altered LEF gives 18 items, 4 of them FAIL as
-expected (``lef/ports``, ``lef/side/result_out``, ``gds/pins`` and
-``gds/labels``).
+On run ``base_eco4`` of release 1.1 the read-back gave 107 items, all PASS.
+``make views-read-fails`` exits 0 on that run: its read-back of the altered
+LEF gives 18 items, 4 of them FAIL as expected (``lef/ports``,
+``lef/side/result_out``, ``gds/pins`` and ``gds/labels``), and its read-back
+of the views with the crossing limits of release 1.0
+(``tests/cases/views_sdc_all_registers.sed``) fails
+``liberty/exceptions/abstract`` with 80 of 864 pin slacks moved.

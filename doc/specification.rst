@@ -1253,15 +1253,24 @@ and then puts each on the register tree's leaf net nearest to it
 read over 0.225 ns of clock slew at the slow corner, the ECO gives the SRAM pin
 a ``clkbuf_16`` of its own beside the leaf buffer. The read-data registers
 that sample each SRAM sit behind a clock gate and its own short tree, and on
-run ``base_eco4`` of commit 6496f76 the SRAMs were clocked between 0.27 ns
+run ``base_eco4`` of release 1.1 the SRAMs were clocked between 0.25 ns
 before and 0.55 ns after them at the slow corner (``scripts/report_clocks.tcl``).
 A branch of its own for each SRAM was tried and not adopted
 (``runs/fifth_pass.rst``).
 
+Each clock pin drives one ``clkbuf_16`` placed a few um inside the core at
+the pin, and that buffer drives the tree's root wire (``flow/clock_roots.tcl``,
+after the tree is built). The tree builder puts a root buffer at the middle of
+its sinks, so on run ``base_eco4`` of commit 6496f76 the ``core_clk`` pin
+drove 760 um of wire and two buffers, 0.174 pF at ss, and the ``buf_4`` that
+the constraints put on every input gave an edge of 0.749 ns at the pin. With
+the driver beside the pin each clock pin loads 0.009 to 0.010 pF, and the edge at the
+pin is 0.066 to 0.070 ns at ss (release 1.1, run ``base_eco4``).
+
 The chip must match the block's clock insertion, the mean arrival at the
-registers from the clock pin: ``core_clk`` 4.71 ns at ss, 2.60 ns at tt and
-1.70 ns at ff on run ``base_eco4`` of commit 6496f76. A change to the trees
-must not make it larger. Left on, they share one
+registers from the clock pin: ``core_clk`` 4.44 ns at ss, 2.48 ns at
+tt and 1.64 ns at ff on run ``base_eco4`` of release 1.1 (4.71, 2.60 and
+1.70 ns on release 1.0). A change to the trees must not make it larger. Left on, they share one
 tree with the clock gates, which the tree builder balances against the
 registers coarsely: on run ``flat4`` the SRAMs were clocked 2 ns before the
 registers (``runs/first_pass.rst``).
@@ -1378,8 +1387,9 @@ constant value: 55 registers of the RTL, listed under ``[[retimed]]`` in
 ``signoff/mfu.toml``, have no partner in the netlist, and what they feed is
 compared by the sign-off's random runs (run ``rtltest`` in ``runs/``).
 
-On run ``base_eco4`` the sign-off's comparison of the final netlist with the
-RTL (item ``rtl``) proves 32,266 of its 33,946 compare points. The other 1,680
+On run ``base_eco4`` of commit 6496f76 (release 1.0's layout) the sign-off's
+comparison of the final netlist with the RTL (item ``rtl``) proves 32,266 of
+its 33,946 compare points. The other 1,680
 rest on its 64 random runs of 20,000 cycles: 823 points that read the
 ``[[retimed]]`` registers (811 registers and bits 23, 29 and 31 of ``din0`` on
 the macros of banks 0 to 3) and 857 registers whose proof does not finish.
@@ -1392,3 +1402,6 @@ all 770). 910 registers are neither proved nor moved by any bench run: the
 857 undecided ones, among them the stage B operand files of lanes 0 to 3,
 which are not used at six lanes, and 53 unmatched ones. These registers are not shown to match the RTL.
 The counts, and the way they were measured, are in ``runs/equivalence.rst``.
+On release 1.1's layout the item proves 32,273 of 33,952 points, leaves 1,679
+to the random runs, and 618 registers behind ``[[retimed]]`` never changed in
+them; the bench counts were not taken again on that netlist.

@@ -345,3 +345,13 @@ or removed as a constant is still not read. Which unmatched registers make up
 sign-off's 611 was not read beyond the five that its report names, so the
 bench figures are not split by that count. No scan or test
 mode was measured, since both items compare in functional mode only.
+
+Release 1.1
+-----------
+
+On run ``base_eco4`` of release 1.1 (``runs/sixth_pass.rst``), whose netlist
+differs from release 1.0's from the clock tree on, the sign-off at commit
+05e14d3 reads for item ``rtl``: "not a full proof: 1679 of 33952 compare
+points rest on 20000 random cycles", with 618 registers behind
+``[[retimed]]`` that never changed in them, and item ``equiv`` passes. The
+bench counts above were not taken again on that netlist.

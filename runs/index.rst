@@ -322,6 +322,30 @@ ideal clocks before the tree), not sign-off figures.
      - not run
      - not measured
      - ``runs/fifth_pass.rst``
+   * - ``base``, commit 43ab1e0
+     - fresh clone, ``make signoff NUM_CORES=6``; a ``clkbuf_16`` beside
+       each clock pin
+     - detailed routing
+     - as release 1.0 until the tree (same placement); +0.30 at global route
+       (flow's margin met)
+     - as release 1.0 placed
+     - +0.15 at global route (flow's margin met)
+     - 195 gcell edges (detailed routing clean)
+     - 0 (router)
+     - 0.847 (sign-off of ``base_eco4``)
+     - ``runs/sixth_pass.rst``
+   * - ``base_eco4``, commit 43ab1e0
+     - reroute and four ECO rounds of the same ``make signoff``
+     - GDS and a whole sign-off run
+     - +0.196 (sign-off)
+     - 0 (sign-off)
+     - +0.150 (sign-off)
+     - not run
+     - 0 (router); SIGNOFF FAIL on ``routing`` (process killed for memory)
+       and ``record``; SIGNOFF PASS alone at commit 05e14d3 with the new
+       record, release 1.1
+     - 0.847 (sign-off)
+     - ``runs/sixth_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks
@@ -335,5 +359,8 @@ the clock tree), ``runs/signoff_flat6.rst`` (the first whole sign-off run),
 ``runs/second_pass.rst`` (routing fixes, timing-driven placement, the second
 whole sign-off run), ``runs/third_pass.rst`` (synthesis without recoding, the
 closure stages), ``runs/fourth_pass.rst`` (fixed outline, the rebuild from a
-clean checkout) and ``runs/fifth_pass.rst`` (the signed-off rebuild of commit
-6496f76, scan_en timing, the macro clock branch and the scan order).
+clean checkout), ``runs/fifth_pass.rst`` (the signed-off rebuild of commit
+6496f76, scan_en timing, the macro clock branch and the scan order),
+``runs/sixth_pass.rst`` (release 1.1: clock root drivers, views with the
+block's OCV and clock edges, the SDC's exceptions on the abstract),
+``runs/equivalence.rst`` and ``runs/mutants.rst``.

@@ -13,7 +13,7 @@ The run
 
 The SDC changed since release 1.0, so the flow ran from synthesis. Synthesis
 and placement gave release 1.0's results (the same wirelength after detailed
-placement, 3,889,707 um); the layout parts from the clock tree on.
+placement, 3,889,707 um); the layout differs from the clock tree on.
 
 .. list-table::
    :header-rows: 1

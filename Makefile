@@ -351,6 +351,12 @@ views-read-fails:
 	! $(VIEWS_READ) --only exceptions --sdc $(WORK)/views_read_fails/mfu.sdc --work $(WORK)/views_read_fails/exceptions \
 		2>&1 | tee $(WORK)/views_read_fails_exceptions.log
 	grep -q "FAIL liberty/exceptions/abstract: .* differ" $(WORK)/views_read_fails_exceptions.log
+	# and an SDC that, read without MFU_MODE, takes the flow's mode, as release 1.1's did
+	sed -f tests/cases/views_sdc_flow_default.sed $(VIEWS)/mfu.sdc > $(WORK)/views_read_fails/mfu_flow_default.sdc
+	! cmp -s $(VIEWS)/mfu.sdc $(WORK)/views_read_fails/mfu_flow_default.sdc
+	! $(VIEWS_READ) --only exceptions --sdc $(WORK)/views_read_fails/mfu_flow_default.sdc \
+		--work $(WORK)/views_read_fails/flow_default 2>&1 | tee $(WORK)/views_read_fails_flow_default.log
+	grep -q "FAIL liberty/exceptions/abstract: .* differ" $(WORK)/views_read_fails_flow_default.log
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/objects $(WORK)/reports $(STAMPS)

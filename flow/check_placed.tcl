@@ -10,7 +10,7 @@ read_db $::env(MFU_PLACED)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # constraints in the flow's own mode; sign-off's early run judges func and shift
-unset -nocomplain ::env(MFU_MODE)
+set ::env(MFU_MODE) flow
 
 # a name that matches nothing
 sta::redirect_string_begin

@@ -15,6 +15,8 @@ DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('
 export VERILOG_FILES ?= $(addprefix $(MFU_ROOT)/,$(DESIGN_FILES))
 export SDC_FILE = $(MFU_ROOT)/flow/mfu.sdc
 export MFU_SDC = $(SDC_FILE)
+# the SDC's own mode for the flow's stages (flow/mfu.sdc); without it the SDC takes func
+export MFU_MODE = flow
 
 # kit views
 export ADDITIONAL_LEFS = $(KIT)/$(SRAM).lef

@@ -1,10 +1,11 @@
-# Sign-off reads this file once for each mode (MFU_MODE func or shift). The flow
-# reads it without MFU_MODE and times the func periods with scan_en
-# left free, so that shift paths also get hold repair.
+# MFU_MODE selects the mode: func (the default, also when MFU_MODE is unset, as a chip
+# reads the delivered copy) or shift, each of which sign-off reads, or flow, which
+# flow/config.mk sets for the flow's own stages: the func periods with scan_en left free,
+# so that shift paths also get hold repair.
 if {[info exists ::env(MFU_MODE)]} {
   set mode $::env(MFU_MODE)
 } else {
-  set mode flow
+  set mode func
 }
 if {$mode ni {func shift flow}} {
   error "mfu.sdc: unknown mode $mode"

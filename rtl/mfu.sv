@@ -225,8 +225,8 @@ module mfu
                         || solver_busy || input_full != 2'b00 || column_full != 2'b00;
   assign status_in[1] = column_saturation != 2'b00;
   assign status_in[2] = column_pivot != 2'b00;
-  assign status_in[3] = (column_full[0] && column_errors[0] != 3'd0)
-                        || (column_full[1] && column_errors[1] != 3'd0);
+  // a buffer's marks stand until stage A takes it again
+  assign status_in[3] = column_errors[0] != 3'd0 || column_errors[1] != 3'd0;
 
   mfu_core_registers u_core_registers (
     .clk(core_clk),

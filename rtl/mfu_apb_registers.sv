@@ -145,13 +145,16 @@ module mfu_apb_registers (
     end
   end
 
-  // loaded only while the handshake is idle, held while the request is high
+  // loaded only while the APB side is out of reset and the handshake is idle, and held
+  // while the request is high; an APB reset drops the request at once, and the core can
+  // still start an access on it up to three core_clk edges later, so the reset holds the
+  // data too
   always_ff @(posedge clk) begin
-    if (launch_configuration) begin
+    if (reset_n && launch_configuration) begin
       request_write <= 1'b1;
       request_address <= ADDRESS_CONTROL;
       request_data <= {31'd0, control_copy};
-    end else if (launch_access) begin
+    end else if (reset_n && launch_access) begin
       request_write <= apb_pwrite;
       request_address <= word;
       request_data <= apb_pwdata;

@@ -124,8 +124,6 @@ proc open_report {} {
   }
 }
 
-set ::env(MFU_MODE) func
-
 switch $::env(READ_MODE) {
   abstract {
     # The block's late and early views as the max and min libraries of each corner, on a
@@ -151,7 +149,9 @@ switch $::env(READ_MODE) {
       }
     }
 
-    # the clocks are still ideal while the SDC is read, so its budgets count from the clock at the pin
+    # the clocks are still ideal while the SDC is read, so its budgets count from the clock at
+    # the pin; MFU_MODE is unset, as on a chip that reads the SDC as delivered
+    unset -nocomplain ::env(MFU_MODE)
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     set_timing_derate -cell_delay -early 1.0 [get_lib_cells */mfu]
@@ -175,6 +175,7 @@ switch $::env(READ_MODE) {
     read_db $::env(ODB)
     read_spef -corner $corner $::env(SPEF)
     set ::clock_tree_built 1
+    set ::env(MFU_MODE) func
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     set sta_recovery_removal_checks_enabled 1

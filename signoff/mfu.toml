@@ -42,7 +42,7 @@ reason = "request and acknowledge of the four-phase handshake, status levels and
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.request_write", "u_apb_registers.request_address", "u_apb_registers.request_data", "u_core_registers.response_data"]
-reason = "held registers, loaded only while the handshake is idle and stable while the request or acknowledge is high"
+reason = "held registers, loaded only while their own domain is out of reset and the handshake is idle, so that they are stable whenever the other side samples them, also after a reset has dropped the request or acknowledge"
 
 # resets
 [[crossing]]

@@ -1104,8 +1104,46 @@ module mfu_tb;
     check_counters();
   endtask
 
+  // the frame error level stays at idle until stage A has taken the bad frame's buffer again
+  task automatic check_frame_error_level();
+    int good;
+    int bad;
+
+    good = smallest_clean_frame(case_first, case_frames);
+    bad = -1;
+    for (int frame = case_first; frame < case_first + case_frames; frame++)
+      if (bad < 0 && frame_dropped(frame) && frame_model_length[frame] == 1)
+        bad = frame;
+    if (good < 0 || bad < 0)
+      give_up("the malformed case has no clean frame or no one-beat dropped frame");
+    sink_mode = READY_HIGH;
+    source_gap_percent = 0;
+
+    queue_frame(good);
+    queue_frame(bad);
+    wait_results();
+    repeat (100)
+      @(posedge apb_pclk);
+    check_register(STATUS_REGISTER, 32'h10, '1, "STATUS at idle after a dropped frame");
+
+    queue_frame(good);
+    wait_results();
+    repeat (100)
+      @(posedge apb_pclk);
+    check_register(STATUS_REGISTER, 32'h10, '1, "STATUS at idle one clean frame after a dropped frame");
+
+    queue_frame(good);
+    wait_results();
+    repeat (100)
+      @(posedge apb_pclk);
+    check_register(STATUS_REGISTER, 32'h0, '1, "STATUS at idle two clean frames after a dropped frame");
+    check_register(STICKY_REGISTER, 32'h4, 32'h7, "STICKY after a dropped frame");
+    check_counters();
+  endtask
+
   task automatic test_malformed();
     test_flags("malformed");
+    check_frame_error_level();
   endtask
 
   // a core-bound access with core_rst_n asserted offset ns after its setup phase
@@ -1517,9 +1555,96 @@ module mfu_tb;
       fail({"no beat offered ", what});
   endtask
 
+  // model_ready while ACCEPT must be low
+  bit accept_low_held = 0;
+  int accept_low_breaks = 0;
+
+  always @(negedge core_clk)
+    if (accept_low_held && model_ready)
+      accept_low_breaks++;
+
+  // apb_presetn in steps across a core-bound access, with ACCEPT low and a frame offered
+  task automatic sweep_apb_reset_accept_low(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                            input int frame, input real step_ns);
+    int length;
+    int steps;
+    int broken;
+    int breaks_before;
+    int waited;
+    real offset;
+    logic [31:0] status;
+    string kind;
+
+    kind = "read";
+    if (write)
+      kind = "write";
+    fork
+      apb_access(write, address, data, 0);
+      begin
+        @(posedge apb_psel);
+        access_start_cycle = apb_cycle;
+      end
+    join
+    length = int'(apb_reply_cycle - access_start_cycle);
+    steps = int'(real'(length + 2) * apb_period / step_ns);
+    broken = 0;
+    for (int step = 0; step <= steps; step++) begin
+      offset = 0.5 + real'(step) * step_ns;
+      write_register(CONTROL_REGISTER, 32'h0);
+      queue_frame(frame);
+      accept_low_held = 1;
+      breaks_before = accept_low_breaks;
+      status = '0;
+      fork
+        apb_access(write, address, data, 0);
+        begin
+          @(posedge apb_psel);
+          #(offset);
+          apb_reset_pulse(APB_RESET_NS);
+
+          // the resend of the default cannot reach the loader before both synchronizers have passed it
+          fork
+            begin
+              repeat (2)
+                @(posedge apb_pclk);
+              repeat (2)
+                @(posedge core_clk);
+              accept_low_held = 0;
+            end
+            begin
+              apb_access(0, STATUS_REGISTER, '0, 1);
+              status = apb_reply_data;
+              if (apb_reply_error || apb_reply_aborted || !status[CONFIGURATION_PENDING])
+                fail($sformatf("STATUS read in the first cycle after APB reset gives %08h, pslverr %b",
+                               status, apb_reply_error));
+            end
+          join
+        end
+      join
+      if (accept_low_breaks != breaks_before) begin
+        broken++;
+        fail($sformatf("model_ready rose with ACCEPT low, APB reset %0.1f ns into a %s of 0x%03h", offset, kind,
+                       address));
+      end
+      wait_core_configured();
+      check_register(CONTROL_REGISTER, 32'h1, '1, "CONTROL after APB reset");
+      waited = 0;
+      while (source_queue.size() != 0 && waited < PROGRESS_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (source_queue.size() != 0)
+        give_up("the frame offered with ACCEPT low was not taken after the default was resent");
+    end
+    wait_results();
+    $display("APB reset over a %s of 0x%03h with ACCEPT low: %0d steps of %0.1f ns, %0d failed", kind, address,
+             steps + 1, step_ns, broken);
+  endtask
+
   task automatic test_config();
     int frame_a;
     int frame_b;
+    int small_frame;
     int long_frame;
     logic [31:0] status;
     logic [31:0] seen;
@@ -1529,6 +1654,7 @@ module mfu_tb;
     load_case("random", case_first, case_frames);
     frame_a = find_clean_frame(case_first, case_frames, 0, 6);
     frame_b = find_clean_frame(case_first, case_frames, 1, 6);
+    small_frame = smallest_clean_frame(case_first, case_frames);
     long_frame = -1;
     for (int frame = case_first; frame < case_first + case_frames; frame++)
       if (frame_clean(frame) && (long_frame < 0 || frame_joints(frame) > frame_joints(long_frame)))
@@ -1597,6 +1723,11 @@ module mfu_tb;
     wait_core_configured();
     check_register(CONTROL_REGISTER, 32'h1, '1, "CONTROL after APB reset");
     wait_results();
+
+    // APB reset in every position of core-bound accesses, ACCEPT low kept until the resend
+    sweep_apb_reset_accept_low(0, MODEL_INTERVAL_REGISTER, '0, small_frame, 2.0);
+    sweep_apb_reset_accept_low(1, DEBUG_ADDRESS_REGISTER, {21'b0, 3'd1, 8'd250}, small_frame, 2.0);
+    sweep_apb_reset_accept_low(1, CONTROL_REGISTER, 32'h0, small_frame, 2.0);
     check_counters();
   endtask
 

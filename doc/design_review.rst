@@ -133,9 +133,11 @@ or the check that covers it.
        domain sampled it.
      - serious
      - Data that crosses is held in registers without reset, loaded only
-       while that handshake is idle. Only the request and acknowledge state
-       is reset.
-     - ``test=resets`` (resets in each cycle of a transfer), ``test=debug``
+       while that handshake is idle and their own domain is out of reset.
+       Only the request and acknowledge state is reset.
+     - ``test=resets`` (resets in each cycle of a transfer), ``test=debug``,
+       ``test=config`` (``apb_presetn`` in 2 ns steps across three
+       core-bound accesses with ACCEPT low and a frame offered)
    * - C5
      - After a reset of one domain alone, CONTROL on the APB side and the
        configuration in the core disagreed.

@@ -48,7 +48,9 @@ Views
      - sign-off's extraction of the final layout
    * - SDC
      - ``mfu.sdc``
-     - a copy of ``flow/mfu.sdc``, modes ``func`` and ``shift``
+     - a copy of ``flow/mfu.sdc``. The environment variable ``MFU_MODE``
+       selects the mode, ``func`` (also when unset) or ``shift``. The value
+       ``flow`` is the flow's own and is not for the chip
    * - kit set-up script
      - ``scripts/kit_setup.py`` (in the repository)
      - builds the SRAM views that the block was built and timed with
@@ -301,8 +303,11 @@ Resets
      - the core domain and its side of every handshake, and the core's
        configuration back to its default
      - ``model_ready`` and ``result_valid`` are low. Every frame of which a
-       beat had moved is lost. Core-bound APB accesses, and one that is
-       pending, end with ``apb_pslverr``.
+       beat had moved is lost, and a result frame cut by the reset ends
+       without ``result_last``. Core-bound APB accesses, and one that is
+       pending, end with ``apb_pslverr``. Both neighbours restart at a frame
+       boundary: the kinematics block starts a new frame, and the solver's
+       receiver drops a partial frame.
    * - ``apb_presetn``
      - 100 ns
      - the APB domain and its side of every handshake
@@ -410,7 +415,7 @@ Timing views
 one instance of ``mfu`` (written into its work folder), as a chip would: for
 each corner in a session of its own, the late view with ``read_liberty
 -max`` and the early view with ``read_liberty -min``, and the block SDC as
-delivered, drivers and loads included. The abstract has no registers, so the
+delivered, drivers and loads included, with ``MFU_MODE`` unset. The abstract has no registers, so the
 SDC's budgets count from the clock at the block's pins, with the same
 numbers, and the session does not derate the block's cell again. Each figure
 of the abstract is then moved by the arrival at the register that the block's

@@ -240,7 +240,8 @@ bits. ``result_last`` marks the last beat.
    * - 8
      - COUNT: the joint count is outside 1 to 16
    * - 9
-     - PARENT: some joint's parent is not below its own number
+     - PARENT: some joint's parent is not below its own number, among the
+       parent beats that arrived within the first ``12 n`` beats
    * - 10
      - LENGTH: ``model_last`` did not come exactly on beat ``12 n``
    * - 11
@@ -261,8 +262,14 @@ and SATURATION do not drop the frame: its accelerations are sent as computed.
 Every model frame is answered by exactly one result frame, and result frames
 leave in the order that the model frames arrived. A core reset loses every
 frame of which a beat had moved before ``core_rst_n`` fell, answered or not.
-Frames offered after the reset's release are answered in full. The loader
-keeps the low 24 bits of each value.
+A result frame cut by the reset ends without ``result_last``, and the next
+result beat is the status word of the first frame offered after the release.
+The loader finds frame boundaries only by ``model_last``, so beats of a frame
+that the sender continues after the release are parsed as new frames. Both
+neighbours must therefore restart at a frame boundary with ``core_rst_n``: the
+kinematics block starts a new frame, and the solver's receiver drops a partial
+frame. Frames offered after the reset's release are answered in full. The
+loader keeps the low 24 bits of each value.
 
 Timing of the links
 -------------------
@@ -279,16 +286,36 @@ shows when core-bound accesses are taken again.
 Registers
 ---------
 
-The registers are 32 bits wide, at word addresses. An APB-local register
-answers in the access phase with no wait, except for a transfer whose setup
-phase comes before the synchronized release of ``apb_presetn``, which takes
-one wait state. A write to a read-only register is ignored and ends without
-error. Unused bits read as 0, and the counters wrap at 2\ :sup:`32`. A core-bound access crosses to the
-core by the handshake and waits for its acknowledge. While the core is in
-reset a core-bound access ends at once with ``apb_pslverr``, and one that is
-pending ends the same way, unless its acknowledge was already crossing when
-the reset came. Such an access ends no later than it would have without the
-reset, without error, and a read returns the data from before the reset. An unmapped address ends with ``apb_pslverr``.
+The registers are 32 bits wide, at word addresses. Unused bits read as 0, and
+the counters wrap at 2\ :sup:`32`. An APB-local register answers in the access
+phase with no wait, as does an unmapped address, which ends with
+``apb_pslverr``. A write to a read-only register is ignored and ends with no
+wait and no error, also while the core is in reset. The core-bound accesses
+are the writes of CONTROL and DEBUG_ADDRESS and the reads of MODEL_COUNT to
+FETCH_CYCLES other than DEBUG_ADDRESS (column side). A core-bound access
+crosses to the core by the handshake and waits for its acknowledge. A
+core-bound write that ends with ``apb_pslverr`` leaves CONTROL and
+DEBUG_ADDRESS as they were.
+
+After ``apb_presetn`` the APB side answers from the third ``apb_pclk`` edge
+after ``apb_presetn`` rises, counted from the first edge that samples it high.
+A transfer whose setup phase ends at the second edge takes one wait state, and
+one presented earlier waits until the third edge.
+
+The APB side sees ``core_rst_n`` through a synchronizer (STATUS bit 0), two to
+three ``apb_pclk`` cycles after it falls. From then until it sees the release,
+a core-bound access ends at once with ``apb_pslverr``. An access that is
+pending when ``core_rst_n`` falls ends with ``apb_pslverr`` by the fourth
+``apb_pclk`` edge counted from the first edge that samples ``core_rst_n`` low,
+or earlier without error if its acknowledge had been seen. A read that ends
+without error returns the data from before the reset.
+
+``apb_presetn`` clears the APB side's copy of the core reset to "running", and
+the copy of a core that is in reset arrives at the fourth ``apb_pclk`` edge
+after ``apb_presetn`` rises, counted from the first edge that samples it high.
+A core-bound access presented before then waits. It ends with ``apb_pslverr``
+by the sixth edge, or completes without error if the core leaves reset first
+and the default CONTROL has been sent.
 
 .. list-table::
    :header-rows: 1
@@ -318,39 +345,43 @@ reset, without error, and a read returns the data from before the reset. An unma
      - APB
      -
      - bit 0 core in reset, bit 1 busy, bit 2 saturation, bit 3 pivot,
-       bit 4 frame error, bit 5 configuration pending. Bits 1 to 4 are the OR
-       of the buffers' flags, as synchronized levels. A buffer's flags clear
-       when stage A takes the buffer again
+       bit 4 frame error, bit 5 configuration pending. Bit 1 is high from
+       the first beat of a frame on model-in until the last beat of its
+       result frame has moved. Bits 2 to 4 are the OR of the column buffers' flags.
+       A buffer's flags clear when stage A takes the buffer again, so they
+       stand at idle for the last two frames. Bits 0 to 4 are synchronized
+       levels
    * - 0x00C
      - STICKY
      - RW1C
      - APB
      - 0
      - bit 0 saturation, bit 1 pivot, bit 2 frame error, set while the level
-       in STATUS is high
+       in STATUS is high, so a write of one clears a bit only once its level
+       has fallen
    * - 0x010
      - MODEL_COUNT
      - RO
-     - core-bound
+     - core-bound read
      - 0
      - result frames completed
    * - 0x014
      - ERROR_COUNT
      - RO
-     - core-bound
+     - core-bound read
      - 0
      - result frames with COUNT, PARENT or LENGTH
    * - 0x018
      - MODEL_INTERVAL
      - RO
-     - core-bound
+     - core-bound read
      - 0
-     - ``core_clk`` cycles between the last two ``result_last`` beats, 0
-       until two have moved
+     - the difference of the ``core_clk`` cycle numbers of the last two
+       ``result_last`` beats (1,772 on the workload), 0 until two have moved
    * - 0x01C
      - STALL_COUNT
      - RO
-     - core-bound
+     - core-bound read
      - 0
      - cycles with ``result_valid`` high and ``result_ready`` low
    * - 0x020
@@ -363,13 +394,13 @@ reset, without error, and a read returns the data from before the reset. An unma
    * - 0x024
      - DEBUG_DATA
      - RO
-     - core-bound
+     - core-bound read
      - 0
      - the word of the last debug read
    * - 0x028
      - FETCH_CYCLES
      - RO
-     - core-bound
+     - core-bound read
      - 0
      - latency of the last debug read in ``core_clk`` cycles
 
@@ -380,11 +411,14 @@ Configuration after a reset
 ---------------------------
 
 After ``apb_presetn`` ends, CONTROL reads its default, and the APB side sends
-it to the core before it starts any core-bound access. Until that transfer
-completes the core keeps the configuration it last received. After
+it to the core before it starts any core-bound access. Until the core takes
+that transfer it keeps the configuration it last received, also while
+``apb_presetn`` is low. After
 ``core_rst_n`` ends, the core runs on the default, and the APB side sends the
 CONTROL value it holds as soon as it sees the core out of reset. STATUS bit 5
-is high while such a transfer is pending.
+is set by ``apb_presetn`` and when the APB side sees ``core_rst_n``, two to
+three ``apb_pclk`` cycles after it falls. It stays high through the reset and
+clears when the transfer completes.
 
 Requests that meet
 ------------------

@@ -222,6 +222,8 @@ final, since all its children have larger numbers) is carried into ``p``.
      - 14
 
 ``J[a][c]`` reads the symmetric store (``J[0][1]`` is ``xy`` and so on). The
+``xy``, ``xz`` and ``yz`` words are the results for (a, b) = (0, 1), (0, 2)
+and (1, 2). The
 term ``2 * r[c] * u[c]`` is the term ``r[c] * u[c]`` added twice. The six
 ``J`` results of one step read the same ``T``, ``u`` and ``w``. This is
 ``X' Ic X`` in the ten-parameter form: ``h' = E'h + m r`` and
@@ -347,7 +349,8 @@ Units and pipeline
 
 Up to four knot points are in flight: two in the transform and inertia
 buffers, two in the column buffers. The loader fills the idle transform and
-inertia buffer, alternating 0 and 1. Stage A takes the full one in the same
+inertia buffer, alternating 0 and 1. After ``core_rst_n`` the loader, stage A
+and stage B start at buffer 0, and a bad frame takes its turn. Stage A takes the full one in the same
 order, copies its parent table, joint count, status and ``tau`` into its
 column buffer, computes composites and columns, and hands the column buffer to
 stage B. Stage B factors, solves and sends the result frame. Buffers change
@@ -657,7 +660,8 @@ The three clocks are asynchronous to each other. The core and APB domains
 exchange accesses by a four-phase request and acknowledge handshake, with
 ``mfu_synchronizer`` (two flops) on the request and on the acknowledge. The
 data that crosses is held in registers without reset, loaded only while that
-handshake is idle, and is stable whenever the other side samples it. Status
+handshake is idle and their own domain is out of reset, and is stable whenever
+the other side samples it, also when a reset has dropped the request. Status
 levels cross as single held bits through ``mfu_synchronizer``. The telemetry
 domain exchanges nothing with the others.
 
@@ -737,11 +741,12 @@ in both modes.
 Constraints
 -----------
 
-``flow/mfu.sdc`` constrains both modes. Sign-off reads it once for each mode,
-with ``MFU_MODE`` set to ``func`` or ``shift``. The flow reads it without
-``MFU_MODE`` and then times a mode of its own, ``flow``, with the functional
-clocks and ``scan_en`` free, so that hold repair also covers the scan-in
-paths.
+``flow/mfu.sdc`` constrains both modes. ``MFU_MODE`` selects the mode, and
+the file takes ``func`` when it is unset. Sign-off reads it once for each mode,
+with ``MFU_MODE`` set to ``func`` or ``shift``. The flow's stages set
+``MFU_MODE`` to ``flow`` (``flow/config.mk``), a mode of their own with the
+functional clocks and ``scan_en`` free, so that hold repair also covers the
+scan-in paths.
 
 .. list-table::
    :header-rows: 1

@@ -1641,6 +1641,145 @@ module mfu_tb;
              steps + 1, step_ns, broken);
   endtask
 
+  // clock edges after a core reset's release, and the first cycle in which a model beat can move
+  bit release_watch = 0;
+  real core_rise_ns = 0.0;
+  real core_rises[$];
+  real apb_rises[$];
+  real beat_ready_ns = -1.0;
+
+  always @(posedge core_clk) begin
+    core_rise_ns = $realtime;
+    if (release_watch)
+      core_rises.push_back($realtime);
+  end
+
+  always @(posedge apb_pclk)
+    if (release_watch)
+      apb_rises.push_back($realtime);
+
+  always @(negedge core_clk)
+    if (release_watch && model_valid && model_ready && beat_ready_ns < 0.0)
+      beat_ready_ns = $realtime;
+
+  // the time of the count-th edge at or after start
+  function automatic real edge_from(input real edges[$], input real start, input int count);
+    int found;
+    found = 0;
+    foreach (edges[index])
+      if (edges[index] >= start) begin
+        found++;
+        if (found == count)
+          return edges[index];
+      end
+    return -1.0;
+  endfunction
+
+  // core_rst_n released in steps across an apb_pclk period, with ACCEPT low on the APB side
+  task automatic sweep_core_release_accept_low(input int frame, input real length, input real step_ns);
+    int steps;
+    int periods;
+    int missed;
+    int waited;
+    int margin;
+    int least_margin;
+    bit late;
+    real offset;
+    real release_ns;
+    real phase;
+    real core_release_ns;
+    real request_ns;
+    real bound_ns;
+    string where;
+
+    steps = int'($floor((apb_period - 1.0) / step_ns)) + 1;
+    periods = int'($ceil(length / apb_period));
+    missed = 0;
+    least_margin = 1000;
+    for (int run = 0; run < 2 * steps; run++) begin
+      late = run % 2;
+      write_register(CONTROL_REGISTER, 32'h0);
+
+      // release offset ns after an apb_pclk edge, kept off the core_clk edges
+      @(posedge apb_pclk);
+      offset = 0.5 + real'(run / 2) * step_ns;
+      phase = $realtime + real'(periods) * apb_period + offset - core_rise_ns;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase < 0.25 || phase > core_period - 0.25)
+        offset += offset < apb_period / 2.0 ? 0.5 : -0.5;
+      release_ns = $realtime + real'(periods) * apb_period + offset;
+      where = $sformatf("core reset of %0.1f ns released %0.1f ns after an apb_pclk edge, frame offered %s", length,
+                        offset, late ? "after the first model_ready" : "from the release");
+      #(release_ns - length - $realtime);
+      core_reset_begin();
+      #(length);
+      core_rst_n = 1;
+      core_rises.delete();
+      apb_rises.delete();
+      beat_ready_ns = -1.0;
+      release_watch = 1;
+
+      // a core that loads the held ACCEPT low at its first edge still raises model_ready for that one cycle,
+      // so every other run offers the frame only after it
+      if (late) begin
+        waited = 0;
+        while (!model_ready && waited < 16) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        queue_frame(frame);
+      end else begin
+        queue_frame(frame);
+        source_present();
+      end
+      wait_core_cycles(16);
+      release_watch = 0;
+
+      // earliest resend: the core leaves reset at its second edge that samples core_rst_n high, the APB side
+      // sees that at its own second edge from then and raises its request an edge later, and the core's
+      // request synchronizer passes the request on at the second core_clk edge after that
+      core_release_ns = core_rises[1];
+      request_ns = edge_from(apb_rises, core_release_ns, 3);
+      bound_ns = edge_from(core_rises, request_ns, 2);
+      if (request_ns < 0.0 || bound_ns < 0.0)
+        give_up("the window after the core reset's release ends after the edges recorded");
+      if (beat_ready_ns < 0.0 || beat_ready_ns > bound_ns) begin
+        missed++;
+        fail($sformatf("%s: %s, and ACCEPT holds its default in the core until %0.1f ns at the earliest", where,
+                       beat_ready_ns < 0.0 ? "model_ready stayed low" :
+                       $sformatf("the loader first took a beat at %0.1f ns", beat_ready_ns + core_period / 2.0),
+                       bound_ns));
+      end else begin
+        margin = int'($floor((bound_ns - beat_ready_ns) / core_period));
+        least_margin = margin < least_margin ? margin : least_margin;
+      end
+
+      // the frame is finished and answered, then ACCEPT low holds the next one off
+      waited = 0;
+      while (source_queue.size() != 0 && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (source_queue.size() != 0) begin
+        if (beat_ready_ns >= 0.0)
+          fail({where, ": the frame was not finished"});
+        write_register(CONTROL_REGISTER, 32'h1);
+        wait_results();
+        continue;
+      end
+      wait_results();
+      wait_core_configured();
+      check_register(CONTROL_REGISTER, 32'h0, '1, "CONTROL after core reset");
+      queue_frame(frame);
+      check_blocked(64, "after core reset with ACCEPT low resent");
+      write_register(CONTROL_REGISTER, 32'h1);
+      wait_results();
+    end
+    $display("core reset of %0.1f ns with ACCEPT low: %0d releases %0.1f ns apart, two offers each, %0d failed, %s",
+             length, steps, step_ns, missed, $sformatf("a beat taken at least %0d cycles before the resend",
+                                                       least_margin));
+  endtask
+
   task automatic test_config();
     int frame_a;
     int frame_b;
@@ -1699,6 +1838,10 @@ module mfu_tb;
     check_blocked(400, "after core reset with ACCEPT low resent");
     write_register(CONTROL_REGISTER, 32'h1);
     wait_results();
+
+    // core_rst_n released at each point of an apb_pclk period, the default in force until ACCEPT low is resent
+    sweep_core_release_accept_low(small_frame, CORE_RESET_NS, 2.0);
+    sweep_core_release_accept_low(small_frame, 3.0 * CORE_RESET_NS, 2.0);
 
     // a frame in progress is finished after ACCEPT falls
     source_gap_percent = 75;

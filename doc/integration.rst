@@ -328,7 +328,8 @@ domains running.
 
 After the release, a model beat or a telemetry beat may come in the first
 cycle after the synchronized release of its domain's reset. The APB side sees
-the core leave reset two to three ``apb_pclk`` cycles after the core does,
+the core leave reset at the second or third ``apb_pclk`` edge after the core
+does,
 and a core-bound access in that window still ends with ``apb_pslverr``
 (STATUS bit 0 shows when such accesses are taken again). After ``apb_presetn``
 the APB side sends its default configuration to the core before any

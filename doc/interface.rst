@@ -279,9 +279,9 @@ Valid, once high, stays high with its data until the beat moves. The block
 keeps ``model_ready`` and ``result_valid`` low while ``core_rst_n`` is low and
 until its synchronized release. A model beat or a telemetry beat may come in
 the first cycle after the release of its domain's reset. The APB side sees the
-core leave reset two to three ``apb_pclk`` cycles after the core does, and a
-core-bound access in that window still ends with ``apb_pslverr``. STATUS bit 0
-shows when core-bound accesses are taken again.
+core leave reset at the second or third ``apb_pclk`` edge after the core does,
+and a core-bound access in that window still ends with ``apb_pslverr``. STATUS
+bit 0 shows when core-bound accesses are taken again.
 
 Registers
 ---------
@@ -302,9 +302,9 @@ after ``apb_presetn`` rises, counted from the first edge that samples it high.
 A transfer whose setup phase ends at the second edge takes one wait state, and
 one presented earlier waits until the third edge.
 
-The APB side sees ``core_rst_n`` through a synchronizer (STATUS bit 0), two to
-three ``apb_pclk`` cycles after it falls. From then until it sees the release,
-a core-bound access ends at once with ``apb_pslverr``. An access that is
+The APB side sees ``core_rst_n`` through a synchronizer (STATUS bit 0), at the
+second or third ``apb_pclk`` edge after it falls. From then until it sees the
+release, a core-bound access ends at once with ``apb_pslverr``. An access that is
 pending when ``core_rst_n`` falls ends with ``apb_pslverr`` by the fourth
 ``apb_pclk`` edge counted from the first edge that samples ``core_rst_n`` low,
 or earlier without error if its acknowledge had been seen. A read that ends
@@ -416,9 +416,9 @@ that transfer it keeps the configuration it last received, also while
 ``apb_presetn`` is low. After
 ``core_rst_n`` ends, the core runs on the default, and the APB side sends the
 CONTROL value it holds as soon as it sees the core out of reset. STATUS bit 5
-is set by ``apb_presetn`` and when the APB side sees ``core_rst_n``, two to
-three ``apb_pclk`` cycles after it falls. It stays high through the reset and
-clears when the transfer completes.
+is set by ``apb_presetn`` and when the APB side sees ``core_rst_n``, at the
+second or third ``apb_pclk`` edge after it falls. It stays high through the
+reset and clears when the transfer completes.
 
 Requests that meet
 ------------------

@@ -45,6 +45,19 @@ and 14. Two mutants were set aside by the tool's rule and redrawn.
      - below: it can only change which lanes the next batch of columns
        uses, which moves result timing and no result or flag
 
+On the RTL of commit 01710b2 (release 1.2) the same draw left one more
+survivor in control logic, 91: ``mfu_core_registers`` with ``access_start &&
+request_write`` stuck at 1 in the load of ``accept``, so that the core takes
+the held request data whenever the held address is CONTROL. Before that
+commit an APB reset reloaded the held registers with the CONTROL default,
+which this mutant took and the bench saw. The held registers now keep their
+value through an APB reset, so the mutant differs only after ``core_rst_n``,
+where it takes the held CONTROL at once instead of running on the default
+until the APB side resends it. ``test=config`` now offers a frame in that
+window, with CONTROL = 0 held (commit 45b2cf1), and the mutant check on that
+bench (``signoff run signoff/mfu.toml --only mutants``, signoff 1.6d) catches
+91 and leaves the six survivors below.
+
 Survivors 10, 18 and 31 were checked with monitors bound into a build of the
 unchanged RTL over all twelve bench runs, which counted no case in which the
 mutated signal could differ.

@@ -293,54 +293,15 @@ if {[env_var_exists_and_non_empty MFU_ECO_REPAIR_ONLY]} {
   exit
 }
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the
-# repair did not touch, as on the clean rebuild's first round. Such nets lose their wires
-# too, and the route runs again, at most three times.
-proc route_eco {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $::env(REPORTS_DIR)/7_eco_route_$attempt.log
-    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
-      return
-    }
-    if {$message ne "DRT-1231"} {
-      error $message
-    }
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "eco: DRT-1231 without a pin name in $log"
-    }
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$split - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: instance of pin $pin is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "eco: [$net getName] loses its wires, since $pin had no access point"
-    }
-  }
-  error "eco: detailed routing stopped on DRT-1231 three times"
-}
+source [file join [file dirname [info script]] route_retry.tcl]
 
 set args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-route_eco {*}$args
+route_with_retry 7_eco_route {*}$args
 if {[repair_antennas]} {
-  route_eco {*}$args
+  route_with_retry 7_eco_route {*}$args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 

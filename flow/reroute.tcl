@@ -15,6 +15,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 if {![grt::have_routes]} {
   error "reroute: 5_2_route.odb carries no global routes to start from"
 }
@@ -94,11 +95,11 @@ if {[llength $names] + [llength $antenna_names] == 0} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  detailed_route {*}$args
+  route_with_retry 5_2_reroute_route {*}$args
   # One round of repair: on run flat9r a second round crashed in the diode placement
   # (signal 11 in RepairAntennas::setDiodeLoc) on a net that 11 new diodes had not cured.
   if {[repair_antennas]} {
-    detailed_route {*}$args
+    route_with_retry 5_2_reroute_route {*}$args
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_reroute_antennas.log

@@ -104,7 +104,8 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.hash $(STAMPS)/route.done
 	touch $@
 
 # ECO on a routed variant: make eco FLOW_VARIANT=NEW ECO_FROM=OLD copies OLD's results,
-# repairs on extracted parasitics, reroutes the changed nets (flow/eco.tcl) and finishes
+# repairs on extracted parasitics, reroutes the changed nets (flow/eco.tcl), repairs antennas
+# in a process of its own (flow/eco_antennas.tcl) and finishes
 ECO_FROM ?=
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: FORCE
@@ -118,6 +119,7 @@ $(STAMPS)/eco.done: FORCE
 		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/5_2_reroute_antennas.log \
 		$(WORK)/reports/sky130hd/mfu/$(ECO_FROM)/7_eco_antennas.log))) \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_antennas.tcl RUN_LOG_NAME_STEM=7_eco_antennas
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -300,13 +300,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 route_with_retry 7_eco_route {*}$args
-if {[repair_antennas]} {
-  route_with_retry 7_eco_route {*}$args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+# antenna repair follows in a process of its own (flow/eco_antennas.tcl)
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 extract_and_read 7_eco_after

@@ -213,6 +213,99 @@ foreach net $clock_nets {
 }
 puts "eco: $isolated macro clock pins buffered"
 
+# A register clock pin that a branch net of the tree reaches directly reads the branch's
+# long wire. On release 1.2's first round g_lane[2].u_lane.b0[13] read 396 ps at the
+# typical corner against 150, on a level-3 net of its lane's tree. Such a pin gets a
+# clkbuf_4 beside its register.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match sky130_fd_sc_hd__* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_clock_pins $pin
+  }
+}
+set pin_buffers 0
+foreach pin $register_clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name mfu_clock_pin_buffer_$pin_buffers -net_name mfu_clock_pin_net_$pin_buffers
+  puts [format "eco: buffer mfu_clock_pin_buffer_%d for %s (clock slew %.3f ns)" $pin_buffers [get_full_name $pin] $slew]
+  incr pin_buffers
+}
+puts "eco: $pin_buffers register clock pins buffered"
+
+# In shift mode every scan register is a port register, so each must be clocked within
+# 1.5 ns of the mean arrival of its clock. On release 1.2's first round the gated tree of
+# bank 1's read-data registers was 1.618 ns early at the slow corner. A gated tree whose
+# registers lie more than MFU_ECO_EARLY ns (1.25) ahead of that mean gets a clock buffer
+# at its root, the slowest of a short list that keeps its registers no later than the mean.
+set early_limit [expr {[env_var_exists_and_non_empty MFU_ECO_EARLY] ? $::env(MFU_ECO_EARLY) : 1.25}]
+foreach clock {core_clk apb_pclk tlm_clk} {
+  set pins {}
+  set total 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match sky130_fd_sc_hd__* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend pins [list $pin $arrival]
+    set total [expr {$total + $arrival}]
+  }
+  if {![llength $pins]} continue
+  set mean [expr {$total / [llength $pins]}]
+  set roots {}
+  foreach entry $pins {
+    lassign $entry pin arrival
+    if {$mean - $arrival <= $early_limit} continue
+    # up the tree through clock buffers and inverters to the net that the gate drives
+    set net [get_nets -of_objects $pin]
+    while {1} {
+      set driver [get_pins -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} break
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_} [get_property $cell ref_name]]} break
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+    }
+    set name [get_full_name $net]
+    if {![dict exists $roots $name]} {
+      dict set roots $name [list $net $pin $arrival]
+    }
+  }
+  set delayed 0
+  dict for {name entry} $roots {
+    lassign $entry net pin arrival
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "eco: early register [get_full_name $pin] hangs on $name, which no cell drives, left"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$inst getLocation] x y
+    set buffer_name mfu_early_tree_buffer_${clock}_$delayed
+    set created [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name mfu_early_tree_net_${clock}_$delayed]
+    set buffer [sta::sta_to_db_inst $created]
+    set buffer_name [$buffer getName]
+    set chosen sky130_fd_sc_hd__clkbuf_2
+    foreach master {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1} {
+      if {$mean - [get_property $pin arrival_max_rise] <= $early_limit - 0.15} break
+      set previous [$buffer getMaster]
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      if {[get_property $pin arrival_max_rise] > $mean} {
+        $buffer swapMaster $previous
+        break
+      }
+      set chosen $master
+    }
+    puts [format "eco: %s %s at the root %s, %s from %.3f to %.3f ns against a mean of %.3f ns" \
+      $buffer_name $chosen $name [get_full_name $pin] $arrival [get_property $pin arrival_max_rise] $mean]
+    incr delayed
+  }
+  puts "eco: $delayed early $clock trees delayed"
+}
+
 repair_design
 # repair_design reads the SPEF-less nets by wire load (EST-0027) and left a buffer_4
 # driving 723 um and 41 diodes at 1.522 ns against 1.5 (clean rebuild, base_eco3). The

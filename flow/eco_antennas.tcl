@@ -44,6 +44,7 @@ proc violating_pins {report} {
 }
 
 set added 0
+set serial 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set report $::env(REPORTS_DIR)/7_eco_antennas_$pass.log
   check_antennas -report_file $report
@@ -68,7 +69,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$net eq "NULL" || $inst eq "NULL"} {
       error "eco_antennas: $net_name or $pin_name is not in the database"
     }
-    set diode [odb::dbInst_create $block $diode_master "ECO_ANTENNA_$added"]
+    # names from earlier rounds stay taken
+    while {[$block findInst "ECO_ANTENNA_$serial"] ne "NULL"} {
+      incr serial
+    }
+    set diode [odb::dbInst_create $block $diode_master "ECO_ANTENNA_$serial"]
     incr added
     lassign [$inst getLocation] x y
     $diode setOrient [$inst getOrient]

@@ -8,7 +8,7 @@ mfu,cell_area_um2,847021
 mfu,core_area_um2,4.62631e+06
 mfu,die_area_um2,4.73881e+06
 mfu,die_aspect_ratio,1.6
-mfu,excepted_endpoints,39028
+mfu,excepted_endpoints,39050
 mfu,exceptions,10
 mfu,hold_slack_ns,0.149629
 mfu,max_delays_ns,12.5

@@ -9,14 +9,12 @@ section Floorplan). Signals use met1 to met4. The block's supply pins are its
 met5 straps, and the rest of met5 belongs to the chip.
 
 Every figure below names the run that gave it. The views in use are those of
-release 1.1, run ``base_eco4``, the signed-off layout: ``make signoff
-NUM_CORES=6`` on a fresh clone of commit 43ab1e0, whose flow inputs are those
-of commit c9298fb, signed off again with the release's record at commit
-05e14d3, and its views made by ``make views`` at that commit. ``make
-views-read`` reads the views
-back and prints every figure of this document that comes from them or from
-sign-off's output (`Regenerating the figures`_), so the tables can be
-refreshed for a later run in a few minutes.
+release 1.2, run ``base_eco4`` (``runs/seventh_pass.rst``), made by ``make
+views`` on that layout and read back by ``make views-read``. A figure from an
+earlier layout names it.
+``make views-read`` reads the views back and prints every figure of this
+document that comes from them or from sign-off's output (`Regenerating the
+figures`_), so the tables can be refreshed for a later run in a few minutes.
 
 Views
 -----
@@ -164,7 +162,7 @@ Outline and pins
      - 22
      - x 1,268.31 to 1,352.77
 
-The figures are read from the LEF of run ``base_eco4`` of release 1.1.
+The figures are read from the LEF of run ``base_eco4`` of release 1.2.
 Pins on met2 are 0.28 x 2 um and pins on met3 are 2 x 0.3 um, each touching
 its edge. The
 telemetry pins face each other across the die at the height of the telemetry
@@ -176,7 +174,7 @@ wire over the block below met5. Between the supply straps met5 is the chip's.
 ``write_abstract_lef -bloat_occupied_layers`` obstructs the whole outline on
 met5 as well, and ``make views`` removes that rectangle, so on met5 the LEF
 holds only the supply straps (read-back item ``lef/met5``, PASS on run
-``base_eco4`` of release 1.1).
+``base_eco4`` of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -215,28 +213,28 @@ Clocks
    * - ``core_clk``
      - 80 MHz
      - 375 ps
-     - 4.438 / 2.480 / 1.642
-     - 0.225 / 0.143 / 0.106
+     - 4.333 / 2.422 / 1.598
+     - 0.453 / 0.262 / 0.173
      - 0.0094 / 0.0093
      - 0.067 / 0.028
    * - ``apb_pclk``
      - 40 MHz
      - 750 ps
-     - 1.011 / 0.577 / 0.393
-     - 0.008 / 0.005 / 0.004
+     - 0.933 / 0.533 / 0.364
+     - 0.008 / 0.006 / 0.004
      - 0.0090 / 0.0089
      - 0.066 / 0.028
    * - ``tlm_clk``
      - 62.5 MHz
      - 480 ps
-     - 2.193 / 1.234 / 0.812
-     - 0.216 / 0.118 / 0.067
-     - 0.0101 / 0.0098
-     - 0.070 / 0.029
+     - 2.083 / 1.181 / 0.777
+     - 0.256 / 0.124 / 0.078
+     - 0.0104 / 0.0101
+     - 0.071 / 0.030
 
 The insertion delay is sign-off's mean clock arrival at the block's registers
 in ``func`` mode, counted from an ideal edge at the source with a
-``sky130_fd_sc_hd__buf_4`` driving the pin (run ``base_eco4`` of release 1.1,
+``sky130_fd_sc_hd__buf_4`` driving the pin (run ``base_eco4`` of release 1.2,
 ``report.json`` figures ``clock_arrival_*``). The skew is the largest
 distance of a port register from that mean (sign-off's ``clocks`` check, same
 run). The hold uncertainty is 50 ps on every clock. The pin capacitances are
@@ -249,10 +247,10 @@ measured when the views are written. The views are written at that edge and
 carry it as the clock pin's ``max_transition``, so the chip delivers each
 clock with an edge no slower than the table's. A faster edge is allowed; the
 read-back timed the table's edge only. With
-that edge at the pin, the views give the block's clock tree as 3.394 to
-5.318 ns at ss and 1.251 to 1.956 ns at ff for ``core_clk``, 0.916 to 1.028
-and 0.354 to 0.399 ns for ``apb_pclk``, and 1.921 to 2.494 and 0.716 to
-0.907 ns for ``tlm_clk`` (``min_clock_tree_path`` and
+that edge at the pin, the views give the block's clock tree as 3.030 to
+4.990 ns at ss and 1.101 to 1.844 ns at ff for ``core_clk``, 0.841 to 0.946
+and 0.326 to 0.368 ns for ``apb_pclk``, and 1.806 to 2.411 and 0.680 to
+0.875 ns for ``tlm_clk`` (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the late views).
 
 On release 1.0 the pins carried the root wire of each tree: 0.174 pF on
@@ -263,18 +261,19 @@ against views written with an ideal edge. The driver beside the pin took
 0.372 ns off ``tlm_clk`` (2.565 ns), and added 0.126 ns to ``apb_pclk``
 (0.885 ns), whose pin had loaded only 0.039 pF.
 
-The SRAM clock pins hang on the ``core_clk`` register tree. On the same run
-(``make clock-report``, sign-off's parasitics) they are clocked 0.253 ns
-before to 0.553 ns after their read-data registers at ss (clk0 at 4.692 to
-5.274 ns), and 0.044 ns before to 0.214 ns after at ff (clk0 at 1.589 to
-1.788 ns). These figures bear on paths through the
-SRAMs, whose timing rests on the macro's typical-only view, and are
-estimates.
+The SRAM clock pins hang on the ``core_clk`` register tree. On release 1.2
+(``make clock-report``, sign-off's parasitics) they are clocked 0.174 to
+0.499 ns after their read-data registers at ss (clk0 at 4.721 to 5.030 ns),
+and 0.070 to 0.176 ns after at ff, except bank 1's, whose read-data registers
+sit on a short gated tree that the ECO delayed to meet the shift-mode skew:
+its macro is clocked 1.334 ns after them at ss and 0.478 ns at ff. These
+figures bear on paths through the SRAMs, whose timing rests on the macro's
+typical-only view, and are estimates.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The chip's clock must therefore reach each block clock pin
 earlier than the chip's own registers on that interface by the block's
-insertion delay: 4.438 ns for ``core_clk`` at ss, less at the faster corners
+insertion delay: 4.333 ns for ``core_clk`` at ss, less at the faster corners
 as the table shows. The chip balances the registers that drive and capture
 the block's ports against the mean arrival inside the block, with the block's
 tree counted as part of its own. A chip that leaves the block's clock pins
@@ -365,32 +364,32 @@ arrival at an input, and the chip's shortest path after an output, is 0 ns.
      - ``core_clk``
      - 5.6 ns
      - 45% of 12.5 ns, adjacent kinematics block
-     - setup 2.772 / 4.484, hold 1.163 / 1.790
-     - setup 5.377 / 5.838, hold 0.288 / 0.565
+     - setup 2.642 / 3.673, hold 1.080 / 2.383
+     - setup 5.319 / 5.569, hold 0.252 / 0.759
    * - result-out
      - ``core_clk``
      - 6.25 ns
      - 50% of 12.5 ns, MPC solver across the die
-     - setup 1.094 / 3.270, hold 0.800 / 1.588
-     - setup 4.379 / 4.962, hold 0.167 / 0.493
+     - setup 0.547 / 4.080, hold 1.567 / 1.181
+     - setup 4.105 / 5.228, hold 0.451 / 0.389
    * - APB
      - ``apb_pclk``
      - 10 ns
      - 40% of 25 ns
-     - setup 8.984 / 12.795, hold 0.653 / 0.995
-     - setup 12.594 / 13.766, hold 0.150 / 0.298
+     - setup 8.847 / 12.605, hold 0.669 / 0.991
+     - setup 12.566 / 13.684, hold 0.167 / 0.298
    * - telemetry in
      - ``tlm_clk``
      - 8 ns
      - 50% of 16 ns
-     - setup 2.386, hold 1.259
-     - setup 5.923, hold 0.410
+     - setup 2.340, hold 1.178
+     - setup 5.910, hold 0.384
    * - telemetry out
      - ``tlm_clk``
      - 8 ns
      - 50% of 16 ns
-     - setup 3.963, hold 0.931
-     - setup 6.377, hold 0.262
+     - setup 3.888, hold 0.814
+     - setup 6.385, hold 0.244
    * - test
      - the chain's clock
      - 6.25 ns
@@ -402,7 +401,7 @@ The budgets are the requirements' and stand in ``signoff/mfu.limits.toml``.
 The slacks are those of the block on sign-off's parasitics with the budgets,
 drivers and loads above, read by ``scripts/read_views.py`` in a session that
 agrees with sign-off's own timing facts for every interface (run
-``base_eco4`` of release 1.1). The session times recovery and removal too,
+``base_eco4`` of release 1.2). The session times recovery and removal too,
 and reproduces sign-off's worst setup and hold at both corners. A
 positive slack is margin that the chip may spend beyond the budget on that
 interface. In shift mode every port has a budget of 20 ns in and out. The
@@ -427,9 +426,8 @@ and removal timed. That session agrees with sign-off's worst setup and hold
 at both corners and with sign-off's timing facts for every interface.
 
 The table gives the view against the block, in ns, for run ``base_eco4`` of
-release 1.1 (layout built by ``make signoff`` from a fresh clone of commit
-43ab1e0, views written by ``make views`` and read back by ``make views-read``
-at commit 05e14d3). A positive figure means that the view is optimistic. The
+release 1.2 (views written by ``make views`` and read back by ``make
+views-read`` in the clone that built it, at commit e10dd09). A positive figure means that the view is optimistic. The
 read-back fails any figure over 50 ps either way.
 
 .. list-table::
@@ -441,71 +439,71 @@ read-back fails any figure over 50 ps either way.
      - ff
    * - model-in, in
      - setup
-     - -0.003
+     - -0.010
      - +0.001
    * - model-in, in
      - hold
-     - -0.003
-     - +0.001
+     - +0.004
+     - +0.004
    * - model-in, out
      - setup
-     - -0.001
-     - +0.002
+     - +0.000
+     - +0.004
    * - model-in, out
      - hold
-     - -0.000
+     - -0.001
      - +0.003
    * - result-out, in
      - setup
-     - -0.003
-     - +0.005
+     - -0.004
+     - +0.003
    * - result-out, in
      - hold
-     - -0.003
-     - +0.002
+     - -0.005
+     - +0.001
    * - result-out, out
      - setup
-     - -0.003
+     - -0.004
      - +0.002
    * - result-out, out
      - hold
-     - -0.002
+     - -0.001
      - +0.002
    * - APB, in
      - setup
      - -0.008
-     - -0.001
+     - +0.000
    * - APB, in
      - hold
-     - -0.000
+     - +0.000
      - +0.000
    * - APB, out
      - setup
      - +0.000
-     - +0.000
+     - +0.001
    * - APB, out
      - hold
-     - +0.000
+     - -0.001
      - +0.000
    * - telemetry in
      - setup
-     - +0.009
-     - +0.012
+     - -0.002
+     - +0.008
    * - telemetry in
      - hold
+     - +0.003
      - +0.005
-     - +0.006
    * - telemetry out
      - setup
      - +0.004
-     - +0.008
+     - +0.009
    * - telemetry out
      - hold
      - +0.001
      - +0.002
 
-Every figure lies within 12 ps, on the optimistic side by at most 12 ps
-(telemetry input setup at ff), and the read-back passes all 107 of its
+Every figure lies within 10 ps, on the optimistic side by at most 9 ps
+(telemetry output setup at ff), and the read-back passes all 107 of its
 items. The block session reads sign-off's worst setup and hold to 0.1 ps at
 both corners, with recovery and removal timed.
 
@@ -517,8 +515,10 @@ match nothing. The read-back times every pin of the view with the SDC's
 exceptions and without them (item ``liberty/exceptions/abstract``): all 864 pin slacks are equal.
 ``make views-read-fails`` shows the item failing on the crossing limits of
 release 1.0, written from ``all_registers -clock``, which match the view's
-one instance and move 80 of its 864 pin slacks, the APB outputs by 11.6 ns
-(run ``base_eco4`` of release 1.1).
+one instance and move 80 of its 864 pin slacks, ``scan_out[8]`` by 11.708 ns,
+and on an SDC that takes the flow's mode when ``MFU_MODE`` is unset, as
+release 1.1's did, with the same 80 (run ``base_eco4`` of release 1.2). The
+SDC of release 1.1 itself, read the same way, moves the same 80.
 
 Release 1.0's views were optimistic by up to 0.55 ns, and its integration
 notes asked the chip for margins by hand on every interface. Those margins
@@ -529,17 +529,17 @@ Netlist and parasitics
 ----------------------
 
 The gate-level testbench on the final netlist passes. Sign-off's ``gatesim``
-check on run ``base_eco4`` of release 1.1 reads "passes from seed1,
-seed2, seed3, ones" for ``final/test=workload`` and for each of the other eleven runs
-(``report.json``, read-back item ``gatesim``).
+check on run ``base_eco4`` of release 1.2 passes 24 of 24 items, each
+bench run on the synthesized and on the final netlist from three random
+starts and from all ones (``report.json``, read-back item ``gatesim``).
 
 The SPEF names the antenna diodes of the layout, so ``make views`` writes
 ``mfu.v`` from the final database with the diodes kept and only fill, decap
 and tap cells removed. The flow's own final netlist leaves the diodes out,
 and against it the reader loses their nodes (1,209 partly annotated nets at
 each corner on run ``base_eco4`` of the earlier rebuild). The SPEF of run
-``base_eco4`` of release 1.1, read against the ``mfu.v`` of its
-``make views``, leaves no loaded net without parasitics (1,506 drivers
+``base_eco4`` of release 1.2, read against the ``mfu.v`` of its
+``make views``, leaves no loaded net without parasitics (1,477 drivers
 without loads need none) and no net partly annotated at either corner, and
 names no instance that the netlist lacks. The chip reads the block's SPEF
 against this ``mfu.v``.
@@ -567,7 +567,7 @@ Scan
      - 258
 
 The lengths are measured by the scan shift simulation of the final netlist of
-run ``base_eco4`` of release 1.1 (10,592 flops in 10 chains). Chain ``i``
+run ``base_eco4`` of release 1.2 (10,592 flops in 10 chains). Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the clock of its domain. The
 SRAMs are not scanned, and the six flops of the reset synchronizers are on no
 chain.
@@ -587,8 +587,8 @@ clock that it is timed against. Sign-off of commit 6496f76 held ``scan_en``
 high in shift mode, so the figures below come from a second sign-off of the
 same layout, run ``base_eco4`` of commit 6496f76, with the shift-mode
 constraints of commit ca7b5a2 (``signoff_f3``, SIGNOFF PASS, its
-shift-mode timing reports and facts). They were not read again on release
-1.1, whose sign-off times ``scan_en`` the same way and passes. Each is the worst ``scan_en`` path to the registers and
+shift-mode timing reports and facts). They were not read again on releases
+1.1 and 1.2, whose sign-offs time ``scan_en`` the same way and pass. Each is the worst ``scan_en`` path to the registers and
 clock gates of that clock.
 
 .. list-table::
@@ -632,19 +632,19 @@ written by ``scripts/power_sources.py`` from the outline).
    * - ``VDD``
      - 3%, 54 mV
      - 1%, 18 mV
-     - 0.357%, 6.42 mV
+     - 0.346%, 6.22 mV
      - 2%, 36 mV
    * - ``VSS``
      - 3%, 54 mV
      - 1%, 18 mV
-     - 0.355%, 6.38 mV
+     - 0.344%, 6.20 mV
      - 2%, 36 mV
 
 The IR limit is 3% of 1.80 V on each rail. Drops add across levels, so the
 3% is shared between the chip's grid and the block's. The block's sign-off
 checks its own drop against the whole 3% (``signoff/mfu.limits.toml``), and
 this split is the budget for integration. The block takes 1% and measures
-about a third of it (run ``base_eco4`` of release 1.1, sign-off's ``ir``
+about a third of it (run ``base_eco4`` of release 1.2, sign-off's ``ir``
 check, an estimate since the SRAMs' power is a rule). The margin
 covers what the block's figure leaves out: the SRAMs' power is a rule of
 4 mW each and not characterized, the activity has no glitch power, and a
@@ -652,12 +652,11 @@ denser workload than the testbench's would draw more. The chip's grid
 carries the whole chip's current over longer distances, so it takes the
 other 2% up to the strap ends, at the worst strap.
 
-Sign-off's power check gives 131.9 mW at tt, 1.80 V, on the testbench's
+Sign-off's power check gives 131.7 mW at tt, 1.80 V, on the testbench's
 workload run (12 models back to back, 297.3 us) on run ``base_eco4`` of
-release 1.1: 99.9 mW from the cells and
-the SRAMs' typical Liberty (12.4 mW of it in the eight SRAMs) and 32 mW for
-the SRAMs at 4 mW each, which sign-off adds. The clock network takes
-36.4 mW and leakage 0.08 mW. These figures rest on the SRAM's typical-only
+release 1.2, the SRAMs at 4 mW each included (44.4 mW for the
+macros in all). The clock network takes 36.2 mW and leakage
+0.08 mW. These figures rest on the SRAM's typical-only
 view and are estimates. At 1.80 V the block draws about 73 mA, about 0.6 mA
 at each strap end if the straps share it evenly (an estimate for the chip's
 grid).
@@ -699,7 +698,7 @@ Fetch latency and throughput
 The measured figures are the ``FIGURE fetch_cycles`` and ``FIGURE
 model_cycles`` lines of the testbench's workload run, in sign-off's ``bench``
 check on the RTL and in its ``gatesim`` check on the final netlist of run
-``base_eco4`` of release 1.1. All four gate-level workload runs (from
+``base_eco4`` of release 1.2. All four gate-level workload runs (from
 three random initial states and from all ones) print the same figures. The synthesized netlist gives the
 same. The block has 6 lanes (``runs/lane_count.rst``).
 
@@ -715,7 +714,7 @@ What was not checked
   high was not simulated.
 - The views derate cell delays only. Net delays inside the block carry no
   derate in the views, while the block SDC derates them by 5%; the read-back
-  measures what that leaves, within 12 ps on release 1.1.
+  measures what that leaves, within 10 ps on release 1.2.
 - The views were read back with the SDC's ``buf_4`` edge at the clock pins.
   A chip edge faster than the table's was not timed.
 - The SRAM has a typical timing view only, and its power is a rule of 4 mW.
@@ -755,10 +754,12 @@ The scan chain lengths come from the project's scan shift simulation
 (``make scan-shift FINAL_NETLIST=...``, run by ``make signoff``). The SRAM
 clock pins against their read-data registers come from ``make clock-report``.
 
-On run ``base_eco4`` of release 1.1 the read-back gave 107 items, all PASS.
+On run ``base_eco4`` of release 1.2 the read-back gave 107 items, all PASS.
 ``make views-read-fails`` exits 0 on that run: its read-back of the altered
 LEF gives 18 items, 4 of them FAIL as expected (``lef/ports``,
 ``lef/side/result_out``, ``gds/pins`` and ``gds/labels``), and its read-back
 of the views with the crossing limits of release 1.0
-(``tests/cases/views_sdc_all_registers.sed``) fails
+(``tests/cases/views_sdc_all_registers.sed``) and of the views with an SDC
+that takes the flow's mode when ``MFU_MODE`` is unset
+(``tests/cases/views_sdc_flow_default.sed``) each fail
 ``liberty/exceptions/abstract`` with 80 of 864 pin slacks moved.

@@ -527,14 +527,15 @@ Six lanes, the fewest allowed, come nearest the hand-off estimate of about
 38,000 standard cells, and at 8 lanes the first synthesized RTL missed the
 budget above (``runs/lane_count.rst``). The planned size is 76,000 logic cells
 at six lanes, counted as sign-off counts them (buffers and ties aside) in the
-flow's flat synthesis. Sign-off read 76,153 logic cells of 79,399 synthesized
-cells on run ``base_eco4``, so the estimate was about half the planned size.
+flow's flat synthesis. Sign-off read 76,318 logic cells of 79,546 synthesized
+cells on run ``base_eco4`` of release 1.2, so the estimate was about half the
+planned size.
 
 ``scripts/unit_cells.tcl`` (``make unit-cells``) repeats the flow's synthesis
 with the settings of ``flow/config.mk`` but keeps the hierarchy (Yosys
 ``synth -hieropt`` without ``-flatten``), and counts the cells of each unit.
-The table is its run on the frozen RTL in a checkout of commit d7cffea, as
-the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
+The table is its run on the RTL of release 1.2 (commit 01710b2), as the
+script writes it (``units.tsv``). Logic cells leave out buffers and ties.
 
 .. list-table::
    :header-rows: 1
@@ -547,21 +548,21 @@ the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
      - registers
    * - MAC lanes, with their operand files, multipliers and accumulators
      - six ``mfu_mac_lane``
-     - 61,221
-     - 58,983
-     - 64.0%
+     - 61,498
+     - 59,270
+     - 64.4%
      - 5,694
    * - fetch and crossbar
      - ``mfu_operand_fetch``, ``mfu_operand_crossbar``, eight
        ``mfu_sram_bank`` (read-data registers)
-     - 8,875
-     - 8,265
-     - 9.0%
+     - 8,586
+     - 7,989
+     - 8.7%
      - 1,691
    * - loader
      - ``mfu_model_loader``
-     - 1,042
-     - 1,000
+     - 1,032
+     - 991
      - 1.1%
      - 269
    * - inertia accumulator
@@ -572,9 +573,9 @@ the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
      - 731
    * - column builder
      - ``mfu_column_builder``
-     - 3,628
-     - 3,422
-     - 3.7%
+     - 3,528
+     - 3,312
+     - 3.6%
      - 448
    * - sparse factorizer
      - ``mfu_sparse_factorizer``
@@ -584,8 +585,8 @@ the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
      - 422
    * - solver
      - ``mfu_solver``
-     - 1,955
-     - 1,779
+     - 1,961
+     - 1,786
      - 1.9%
      - 301
    * - reciprocal
@@ -598,7 +599,7 @@ the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
      - ``mfu_apb_registers``, ``mfu_core_registers``, with their
        synchronizers
      - 2,030
-     - 1,959
+     - 1,961
      - 2.1%
      - 339
    * - telemetry
@@ -609,27 +610,25 @@ the script writes it (``units.tsv``). Logic cells leave out buffers and ties.
      - 258
    * - other
      - ``mfu_lane_arbiter`` (2,802 cells), three ``mfu_reset_synchronizer``
-       and the logic of ``mfu`` itself (262 cells)
-     - 3,085
-     - 2,990
+       and the logic of ``mfu`` itself (261 cells)
+     - 3,084
+     - 2,989
      - 3.2%
      - 186
    * - total
      -
-     - 96,099
-     - 92,116
+     - 95,982
+     - 92,016
      - 100%
      - 10,603
 
-The hierarchical total is 16,700 cells (21%) over the 79,399 of the flow's
-flat synthesis (run ``base``, the netlist of ``base_eco4``), and its logic
-cells are 15,963 (21%) over. Its standard-cell area, 0.668 mm2, is 11% over
-the flat 0.602 mm2. The registers agree within five (10,603 against 10,598),
-so the difference lies in the combinational logic, which flat synthesis
-optimizes across the units' ports and maps as one netlist. The hierarchical
-netlist holds 16,272 more ``nand2_1`` cells than the flat one. The table
-therefore gives each unit's share, and the flat count remains the block's
-size. The six lanes hold about two thirds of the logic.
+The hierarchical total is 16,436 cells (21%) over the 79,546 of the flow's
+flat synthesis (release 1.2), and its logic cells are 15,698 (21%) over. On
+release 1.1 its standard-cell area was 11% over the flat one and the
+registers agreed within five, so the difference lies in the combinational
+logic, which flat synthesis optimizes across the units' ports and maps as one
+netlist. The table therefore gives each unit's share, and the flat count
+remains the block's size. The six lanes hold about two thirds of the logic.
 
 The schedule's own figures come from the cycle model,
 ``model/cycle_model.py``, which counts lane slots and SRAM port accesses per
@@ -1256,10 +1255,17 @@ The flow builds the ``core_clk`` tree with the SRAMs' clock pins taken off,
 and then puts each on the register tree's leaf net nearest to it
 (``flow/pre_cts.tcl``, ``flow/macro_clocks.tcl``). Where that leaf's registers
 read over 0.225 ns of clock slew at the slow corner, the ECO gives the SRAM pin
-a ``clkbuf_16`` of its own beside the leaf buffer. The read-data registers
+a ``clkbuf_16`` of its own beside the leaf buffer. A register clock pin that
+the tree builder left on a branch net and that reads over the same limit gets
+a ``clkbuf_4`` beside its register, and a gated tree whose registers are
+clocked more than 1.25 ns ahead of the clock's mean arrival at the slow corner
+gets a clock buffer at its root (``flow/eco.tcl``), since in ``shift`` mode
+every scan register is a port register and must lie within 1.5 ns of that
+mean. On release 1.2 the ECO buffered two register clock pins and delayed
+bank 1's read-data tree. The read-data registers
 that sample each SRAM sit behind a clock gate and its own short tree, and on
-run ``base_eco4`` of release 1.1 the SRAMs were clocked between 0.25 ns
-before and 0.55 ns after them at the slow corner (``scripts/report_clocks.tcl``).
+run ``base_eco4`` of release 1.2 the SRAMs were clocked 0.17 to 0.50 ns after
+them at the slow corner, bank 1's 1.33 ns after (``scripts/report_clocks.tcl``).
 A branch of its own for each SRAM was tried and not adopted
 (``runs/fifth_pass.rst``).
 
@@ -1273,9 +1279,9 @@ the driver beside the pin each clock pin loads 0.009 to 0.010 pF, and the edge a
 pin is 0.066 to 0.070 ns at ss (release 1.1, run ``base_eco4``).
 
 The chip must match the block's clock insertion, the mean arrival at the
-registers from the clock pin: ``core_clk`` 4.44 ns at ss, 2.48 ns at
-tt and 1.64 ns at ff on run ``base_eco4`` of release 1.1 (4.71, 2.60 and
-1.70 ns on release 1.0). A change to the trees must not make it larger. Left on, they share one
+registers from the clock pin: ``core_clk`` 4.33 ns at ss, 2.42 ns at
+tt and 1.60 ns at ff on run ``base_eco4`` of release 1.2 (4.44, 2.48 and
+1.64 ns on release 1.1). A change to the trees must not make it larger. Left on, they share one
 tree with the clock gates, which the tree builder balances against the
 registers coarsely: on run ``flat4`` the SRAMs were clocked 2 ns before the
 registers (``runs/first_pass.rst``).
@@ -1407,6 +1413,6 @@ all 770). 910 registers are neither proved nor moved by any bench run: the
 857 undecided ones, among them the stage B operand files of lanes 0 to 3,
 which are not used at six lanes, and 53 unmatched ones. These registers are not shown to match the RTL.
 The counts, and the way they were measured, are in ``runs/equivalence.rst``.
-On release 1.1's layout the item proves 32,273 of 33,952 points, leaves 1,679
-to the random runs, and 618 registers behind ``[[retimed]]`` never changed in
-them; the bench counts were not taken again on that netlist.
+On release 1.2's layout the item leaves 1,679 of 33,952 points to the random
+runs (release 1.1: 1,679 of 33,952); the bench counts were not taken again on
+that netlist.

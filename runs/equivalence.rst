@@ -355,3 +355,12 @@ differs from release 1.0's from the clock tree on, the sign-off at commit
 points rest on 20000 random cycles", with 618 registers behind
 ``[[retimed]]`` that never changed in them, and item ``equiv`` passes. The
 bench counts above were not taken again on that netlist.
+
+Release 1.2
+-----------
+
+On run ``base_eco4`` of release 1.2 (``runs/seventh_pass.rst``), synthesized
+again from the mended RTL, the sign-off reads for item ``rtl``: "not a full
+proof: 1679 of 33952 compare points rest on 20000 random cycles", and item
+``equiv`` passes. The bench counts above were not taken again on that
+netlist.

@@ -346,6 +346,26 @@ ideal clocks before the tree), not sign-off figures.
        record, release 1.1
      - 0.847 (sign-off)
      - ``runs/sixth_pass.rst``
+   * - ``base``, commit 01710b2 (release 1.2 RTL)
+     - 6 lanes, release 1.2
+     - GDS
+     - -0.315 placed (ideal clocks); +0.30 after global route
+     - -0.315 placed
+     - +0.15
+     - 280
+     - 0 (router)
+     - not reported
+     - ``runs/seventh_pass.rst``
+   * - ``base_eco4``, commits 6fa7a43 to 91766fc
+     - reroute and four ECO rounds of the same ``make signoff``, resumed
+     - GDS and a whole sign-off run
+     - +0.191 (sign-off)
+     - 0 (sign-off)
+     - +0.143 (sign-off)
+     - not run
+     - 0 (router); SIGNOFF PASS, release 1.2
+     - 0.839 (sign-off)
+     - ``runs/seventh_pass.rst``
 
 From run ``fix`` on, slack figures are func mode at the slow corner from
 OpenSTA on the run's database (parasitics from placement, propagated clocks
@@ -363,4 +383,6 @@ clean checkout), ``runs/fifth_pass.rst`` (the signed-off rebuild of commit
 6496f76, scan_en timing, the macro clock branch and the scan order),
 ``runs/sixth_pass.rst`` (release 1.1: clock root drivers, views with the
 block's OCV and clock edges, the SDC's exceptions on the abstract),
+``runs/seventh_pass.rst`` (release 1.2: two RTL faults, the delivered SDC's
+default mode, closure scripts after tool stops, clock repair in the ECO),
 ``runs/equivalence.rst`` and ``runs/mutants.rst``.

@@ -5,12 +5,13 @@ Release 1.2 mends two RTL faults and the mode that the delivered SDC takes
 without ``MFU_MODE``, and lays the block out again from synthesis. The run is
 one ``make signoff NUM_CORES=10`` on a fresh clone of commit 01710b2 with
 ``build/`` linked to an empty folder. The flow's stages ran once. The closure
-stopped on the tool four times, and after each stop a commit changed only the
-closure scripts (6fa7a43, b9fcc02, b928285, 84bb388, 91766fc) and the
-stopped stage ran again in the same clone on the same database; rounds 2 and
-3 and the sign-off ran as ``make signoff`` runs them, from a script in the
-clone's work folder. A sign-off of round 1's layout found the clock faults
-that round 4 repairs. signoff 1.6d.
+stopped four times, three times on the tool and once on a fault of a new
+closure script. After each stop a commit changed only the closure scripts
+(6fa7a43, b9fcc02, b928285, 91766fc), and the stopped stage ran again in the
+same clone on the same database. Rounds 2 to 4 and the sign-off ran as ``make
+signoff`` runs them, from a script in the clone's work folder. A sign-off of
+round 1's layout found the clock faults that round 4 repairs (commit 84bb388,
+pulled into the clone before round 4 began). signoff 1.6d.
 
 Faults
 ------
@@ -112,7 +113,7 @@ the same database.
      - 17 min
      - one antenna net routed again; DRT-1231 twice more, on three reset
        fanout nets, whose wires were taken off; 4 markers left
-   * - ECO round 1, first start (commit b9fcc02)
+   * - ECO round 1, first start (commit 6fa7a43)
      - 14:31
      - 27 min
      - before: setup -0.23 ns on sign-off's parasitics; 4 halfway port
